@@ -185,6 +185,9 @@ FOUR_NEGATIVE = (0b1011, 0b1001, 0b0101, 0b1100, 0b1101, 0b1010, 0b0110, 0b1110)
 K28_SIX = 0b001111
 K28_FOUR = {3: 0b1100, 5: 0b0101}
 
+# 6b 111100 is in no table; with x.0 after it the symbol is balanced, by running disparity
+INVALID_CODE = {-1: 0b1111000100, 1: 0b0000111011}
+
 
 def disparity_after(code, width, disparity):
     ones = bin(code).count("1")
@@ -252,16 +255,20 @@ def check_symbol(code, disparity):
 def lane_error_flags(symbols, start_disparity):
     """Code and disparity errors that a lane receiver raises, by slot, on one lane's symbols.
 
-    A symbol with line_error set is a K28.5 sent with bit i flipped, so the transmitter keeps the
-    disparity of the K28.5 that it meant to send."""
+    A symbol with line_error 1 is a K28.5 sent with bit i flipped, so the transmitter keeps the
+    disparity of the K28.5 that it meant to send. One with line_error 2 is an invalid code that
+    keeps the disparity."""
     transmit = start_disparity
     receive = None
     flags = {}
     line = 0
     for slot, kind, value, _, line_error in symbols:
-        code, transmit = encode_symbol(IDLE if line_error else kind, value, transmit)
-        if line_error:
-            code ^= 0b0000010000
+        if line_error == 2:
+            code = INVALID_CODE[transmit]
+        else:
+            code, transmit = encode_symbol(IDLE if line_error else kind, value, transmit)
+            if line_error:
+                code ^= 0b0000010000
 
         # A comma off the symbol boundary would move the receiver's word boundary, so none may appear.
         line = ((line << 10) | code) & 0xFFFFF
@@ -283,8 +290,10 @@ def lane_symbols(samples, lane, errors=()):
     """Symbols of one lane as (slot, kind, byte, sample, line_error), from the preamble on.
 
     errors holds (kind, sample) pairs with the sample on a block boundary: kind 1 sends the
-    K28.5 there as D28.5, kind 2 drops the first data symbol after it."""
-    error_at = {sample // BLOCK_SAMPLES: kind for kind, sample in errors}
+    K28.5 there as D28.5, kind 2 drops the first data symbol after it. A triple (3, first, last)
+    sends every data symbol of samples first to last - 1 as an invalid code, which decodes as 0."""
+    error_at = {error[1] // BLOCK_SAMPLES: error[0] for error in errors if error[0] != 3}
+    invalid = [(error[1], error[2]) for error in errors if error[0] == 3]
     symbols = [(slot, IDLE, 0xBC, -1, 0) for slot in range(-PREAMBLE_SLOTS, 0)]
     blocks = (len(samples) + BLOCK_SAMPLES - 1) // BLOCK_SAMPLES
     for block in range(blocks):
@@ -303,6 +312,9 @@ def lane_symbols(samples, lane, errors=()):
                 symbols.append((base + 1 + position, IDLE, 0xBC, -1, 0))
                 continue
             if kind == 2 and position == 0:
+                continue
+            if any(first <= sample < last for first, last in invalid):
+                symbols.append((base + 1 + position, DATA, 0, sample, 2))
                 continue
             in_phase, quadrature = samples[sample][lane]
             value = (in_phase, in_phase >> 8, quadrature, quadrature >> 8)[position % 4] & 0xFF
@@ -419,6 +431,9 @@ class Core:
         self.overrun = False
         self.in_reset = False
 
+        # sample_cycles and update_cycles are not modelled, only known to be 0 after a clear
+        self.figures_cleared = {REG_SAMPLE_CYCLES, REG_UPDATE_CYCLES}
+
     def log(self, slot, word, tag, finish=None, owner=None):
         self.events.append((slot, slot if finish is None else finish, word, tag, owner))
 
@@ -507,6 +522,7 @@ class Core:
             cancel = stream.cancel
             if cancel is None:
                 continue
+            self.figures_cleared.discard(REG_SAMPLE_CYCLES)
             position = cancel.position
             rotated = cancel.rotated
             length = cancel.length
@@ -679,6 +695,7 @@ class Core:
     # TRACKER
     def track(self, index, estimates, correlation_shift, tap_shift, proportional_shift, integral_shift):
         stream = self.streams[index]
+        self.figures_cleared.discard(REG_UPDATE_CYCLES)
         rounding = 1 << (correlation_shift - 1)
         early = 0
         late = 0
@@ -1034,6 +1051,8 @@ class Crsic:
             core.loop_gain = value & 0x1F1F0F3F
         elif address == REG_ECC_INJECT:
             core.ecc_inject = value & 0x303
+        elif address in (REG_SAMPLE_CYCLES, REG_UPDATE_CYCLES):
+            core.figures_cleared.add(address)
         elif address == REG_DESKEW_ERRORS:
             core.deskew_errors = 0
         elif address == REG_ECC_CORRECTED:
@@ -1096,7 +1115,7 @@ class Crsic:
             lanes_up = sum(lane.up << index for index, lane in enumerate(self.lanes))
             return 0, self.aligned | lanes_up << 4 | (core.engine is not None) << 8 | core.overrun << 12
         if address in (REG_SAMPLE_CYCLES, REG_UPDATE_CYCLES):
-            return 0, None
+            return 0, 0 if address in core.figures_cleared else None
         if address == REG_DESKEW_ERRORS:
             return 0, core.deskew_errors
         if address in (REG_ECC_CORRECTED, REG_ECC_UNCORRECTABLE):

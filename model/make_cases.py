@@ -311,6 +311,28 @@ class Case:
         self.cursor += RING_SLOTS
         self.emit(0x0A, 1, address, value)
 
+    def unmapped(self, address, write=False, value=0):
+        self.wait_resets()
+        self.move(self.cursor)
+        status, _ = self.crsic.ring_read(address)
+        if status != 2:
+            raise model.ModelError("%s: 0x%04x holds a register" % (self.name, address))
+        self.cursor += RING_SLOTS
+        self.emit(0x0C, int(write), address, value if write else 0)
+
+    def cut_access(self, address, edge, value=None, hold_ns=300):
+        """A ring access cut by a ring reset in the edge-th core cycle of its hand-over. It gets no
+        answer, and a write (of 16 bits at most) is not done."""
+        self.wait_resets()
+        self.move(self.cursor)
+        status, _ = self.crsic.ring_read(address)
+        if status != 0 or (value is not None and value >> 16):
+            raise model.ModelError("%s: no cut access to 0x%04x" % (self.name, address))
+        self.cursor += RING_SLOTS
+        self.previous_reset = self.crsic.reset_ring(hold_ns + 200)
+        write = value is not None
+        self.emit(0x0E, hold_ns, (value or 0) << 16 | address, write << 8 | edge)
+
     def access_in_reset(self, address):
         if not self.crsic.core.in_reset:
             raise model.ModelError("%s: no core reset is held" % self.name)
@@ -338,6 +360,9 @@ class Case:
 
     def lane_error(self, lane, kind, sample):
         self.emit(0x06, kind, lane, sample)
+
+    def invalid_codes(self, lane, first, last):
+        self.emit(0x0D, lane, first, last)
 
     def wait(self, sample):
         self.last_wait = model.sample_slot(sample)
@@ -638,8 +663,8 @@ def run_late_cell():
     case = Case("late_cell", 404, 10240, lanes_typical(), 21)
 
     # The late cell's timing estimate is one sample early, so its capture steps the delays.
-    late0 = case.add_pilot(1000, PORT01_MASK, main_delay=8, far_delay=150, frequency=55.0, timing_error=-1)
-    late1 = case.add_pilot(1000, PORT01_MASK, main_delay=8, far_delay=150, frequency=55.0, timing_error=-1)
+    late0 = case.add_pilot(1000, PORT01_MASK, main_delay=12, far_delay=150, frequency=55.0, timing_error=-1)
+    late1 = case.add_pilot(1000, PORT01_MASK, main_delay=12, far_delay=150, frequency=55.0, timing_error=-1)
     synchronized = case.add_pilot(0, PORT23_MASK, main_delay=15, frequency=-10.0)
     prepare(case, [(0, late0), (1, late1), (2, synchronized)])
     case.start()
@@ -688,7 +713,7 @@ def run_offset_cells():
 def run_competing():
     # Streams 2 and 3 on one grid, one symbol apart: the first window is a tie and goes to stream 2, whose next
     # window must then give way to stream 3, now the older.
-    case = Case("competing", 1212, 27200, lanes_typical(), 14)
+    case = Case("competing", 1212, 31232, lanes_typical(), 14)
     early = case.add_pilot(0, 0x0204, main_delay=9, frequency=15.0)
     late = case.add_pilot(0, 0x0408, main_delay=13, frequency=-30.0)
     prepare(case, [(2, early), (3, late)])
@@ -786,14 +811,41 @@ def run_core_reset():
 
 def run_ring_reset():
     case = Case("ring_reset", 808, 5120, lanes_typical(), 33)
-    port0 = case.add_pilot(0, PORT01_MASK, main_delay=7, frequency=15.0)
-    port1 = case.add_pilot(0, PORT01_MASK, main_delay=7, frequency=15.0)
+    port0 = case.add_pilot(0, PORT01_MASK, main_delay=7, frequency=15000.0, timing_error=1)
+    port1 = case.add_pilot(0, PORT01_MASK, main_delay=7, frequency=15000.0)
     prepare(case, [(0, port0), (1, port1)])
+
+    # Loop gains at their limits: the channel estimates clip at 12 bits, and the integrators,
+    # started near opposite ends of their range, clip at 24 bits in the update.
+    case.write(model.REG_LOOP_GAIN, 18)
+    case.write(stream_register(0, INTEGRATOR), 0x600000)
+    case.write(stream_register(1, INTEGRATOR), -0x7C0000)
+
+    # Stream 1's tap 0 starts 45 degrees ahead of the channel, which makes its phase error negative.
+    for antenna in range(4):
+        delay, tap_q, tap_i = case.crsic.core.taps[4 + antenna][0]
+        turned = complex(tap_i, tap_q) * cmath.exp(0.25j * math.pi)
+        case.write(tap_register(4 + antenna, 0), tap_value(delay, int(round(turned.imag)), int(round(turned.real))))
+
+    # Every captured sample carries a single error in bit 0. At this corr_shift a missed correction
+    # moves the taps that no path feeds.
+    case.write(model.REG_ECC_INJECT, 0x001)
     case.start()
 
     case.wait(1200)
     case.reset(5, 300)
     case.access_after_reset(stream_register(0, TIMING))
+
+    # Ring resets cut two writes while the core decodes and executes them, and a read while it
+    # waits for the tap store. The writes go to stream 3, which is not used.
+    case.wait(1600)
+    case.cut_access(stream_register(3, CELL_TIMING), 3, 0x1234)
+    case.access_after_reset(stream_register(3, CELL_TIMING))
+    case.cut_access(stream_register(3, NORMAL_MASK), 4, 0x0891)
+    case.access_after_reset(stream_register(3, NORMAL_MASK))
+    case.cut_access(tap_register(2, 5), 5)
+    case.access_after_reset(tap_register(2, 5))
+
     case.wait(3600)
     case.reset(5, 300)
     case.access_after_reset(model.REG_CONFIG)
@@ -801,8 +853,11 @@ def run_ring_reset():
     case.finish()
     case.read_health(0x00F1)
     final_streams(case, range(2))
-    case.read_taps(range(8), (0, 1, 2))
+    case.read_taps(range(8))
     case.end()
+    limits = [(stream.integrator, stream.pending_frequency) for stream in case.crsic.core.streams[:2]]
+    if limits != [(0x7FFFFF, 0x7FFFFF), (-0x800000, -0x800000)]:
+        raise model.ModelError("ring_reset: the loops end at %s, not at the limits" % limits)
     return case
 
 
@@ -856,7 +911,7 @@ def run_loads():
 
 def run_lane_errors():
     lanes = [(0, 0, 2, 5), (0, 3020, 6, 1), (0, 5540, 0, 8), (0, 1260, 11, 3)]
-    probe = Case("lane_errors", 1010, 31232, lanes, 14)
+    probe = Case("lane_errors", 1010, 31232, lanes, 39)
     port0 = probe.add_pilot(0, PORT01_MASK, main_delay=9, frequency=-1.0, configured_frequency=0)
     port1 = probe.add_pilot(0, PORT01_MASK, main_delay=9, frequency=-1.0, configured_frequency=0)
     probe.stream_pilots = {0: 0, 1: 1}
@@ -872,7 +927,10 @@ def run_lane_errors():
             flip = sample
             break
     case = probe
-    case.errors = {2: [(2, slip)], 1: [(1, flip)]}
+    # Lane 3 sends invalid codes through most of the outage, enough to take its code error count
+    # to the limit.
+    invalid = (flip + 512, flip + 512 + 16400)
+    case.errors = {2: [(2, slip)], 1: [(1, flip)], 3: [(3,) + invalid]}
     case.silence(flip + 256, 30208)
     case.build_model()
     case.read(model.REG_ID, 0xFFFFFF)
@@ -885,6 +943,7 @@ def run_lane_errors():
     case.start()
     case.lane_error(2, 2, slip)
     case.lane_error(1, 1, flip)
+    case.invalid_codes(3, *invalid)
 
     # The outage stops the stream timers, so these waveforms serve the first symbol after it.
     case.wait(5300)
@@ -895,8 +954,13 @@ def run_lane_errors():
     case.read(model.REG_STATUS, 0x11F1)
 
     case.finish()
-    case.read_health(0x01F1, lanes_with_errors=(1, 2))
+    case.read_health(0x01F1, lanes_with_errors=(1, 2, 3))
     case.read(model.REG_SUBFRAME, 0x3FF)
+    case.write(model.REG_DESKEW_ERRORS, 1)
+    case.write(model.REG_LANE_ERRORS + 3, 0)
+    case.read(model.REG_DESKEW_ERRORS)
+    case.read(model.REG_LANE_ERRORS + 3)
+    case.read(model.REG_LANE_ERRORS + 1)
     final_streams(case, range(2))
     case.read_taps(range(8), (0, 1))
     case.end()
@@ -993,6 +1057,20 @@ def run_taps():
     case.read(model.REG_ECC_CORRECTED)
     case.read(model.REG_ECC_UNCORRECTABLE)
     case.read(model.REG_LOAD_DISCARDS)
+
+    # The measured figures are only known after a clear, once the traffic is over.
+    case.write(model.REG_SAMPLE_CYCLES, 0)
+    case.write(model.REG_UPDATE_CYCLES, 0x5A5A)
+    case.read(model.REG_SAMPLE_CYCLES)
+    case.read(model.REG_UPDATE_CYCLES)
+
+    # addresses with no register
+    for address in (0x0005, 0x0014, stream_register(0, 0xD), stream_register(STREAMS, STREAM_CONTROL),
+                    tap_register(64, 0), 0x0100):
+        case.unmapped(address)
+    case.unmapped(0x000F, write=True, value=0x12345678)
+    case.unmapped(stream_register(STREAMS, CELL_TIMING), write=True, value=100)
+
     final_streams(case, range(2))
     case.read_taps(range(8))
     case.end()
@@ -1013,6 +1091,33 @@ RUNS = {
     "lane_errors": run_lane_errors,
     "taps": run_taps,
 }
+
+
+# BAD INPUTS
+# The bench must fail on each of these folders, which run no traffic: an access expected to find
+# no register at the ID register, a read whose ring reset comes after its answer has started, and
+# a write whose ring reset comes after it was done, with a read that expects it undone.
+BAD_SCRIPTS = {
+    "bad_unmapped": [(0x0C, 0, model.REG_ID, 0)],
+    "bad_cut": [(0x0E, 300, model.REG_ID, 64), (0x09, 0, 1000, 0)],
+    "bad_cut_write": [(0x0E, 300, 0x1234 << 16 | stream_register(3, CELL_TIMING), 0x106),
+                      (0x0A, 1, stream_register(3, CELL_TIMING), 0)],
+}
+
+
+def write_bad_case(folder, script):
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "lanes.hex"), "w") as handle:
+        for lane in lanes_typical():
+            for value in lane:
+                handle.write(hex_word(value, 8) + "\n")
+    for name in ("samples.hex", "waves.hex"):
+        open(os.path.join(folder, name), "w").close()
+    with open(os.path.join(folder, "script.hex"), "w") as handle:
+        for opcode, a, b, c in script + [(0, 0, 0, 0)]:
+            handle.write(hex_word(opcode, 2) + hex_word(a, 6) + hex_word(b, 8) + hex_word(c, 8) + "\n")
+    with open(os.path.join(folder, "expected.hex"), "w") as handle:
+        handle.write("80" + "0" * 38 + "\n")
 
 
 # SELF-CHECK
@@ -1073,6 +1178,9 @@ def main():
         case = RUNS[name]()
         case.write_files(os.path.join(arguments.out, name))
         print(case.summary())
+    if not arguments.runs:
+        for name, script in BAD_SCRIPTS.items():
+            write_bad_case(os.path.join(arguments.out, name), script)
     return 0
 
 
