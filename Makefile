@@ -21,6 +21,7 @@ export DESIGN PLATFORM_DIR NUM_CORES STREAMS VT_ORDER RTL_FILES RESULTS REPORTS
 export SYNTH_CORNER DONT_USE_CELLS ABC_SCRIPT ABC_PERIOD_PS CLOCK_GATE_CELL CLOCK_GATE_MIN
 export UTILIZATION DIE_ASPECT CORE_MARGIN PLACE_SITE TAP_DISTANCE MACRO_HALO
 export PLACE_DENSITY PLACE_OPTIONS ROUTING_LAYERS CLOCK_LAYERS SCAN_CHAINS LOCKUP_CELL CLOCK_PORTS TEST_CLOCK HOLD_MARGIN
+export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ROUTE_ITERATIONS FILL_CELLS
 
 STAMP    := flow/stamp.sh
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -29,14 +30,18 @@ YOSYS    := yosys -q -l
 FLOOR_TCL := flow/setup.tcl flow/platform.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_TCL := flow/setup.tcl flow/platform.tcl flow/place.tcl flow/scan.tcl
 CTS_TCL   := flow/setup.tcl flow/platform.tcl flow/clock.tcl
+ROUTE_TCL := flow/setup.tcl flow/platform.tcl flow/route.tcl
+FINISH_TCL := flow/setup.tcl flow/platform.tcl flow/finish.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts check-floorplan check-floorplan-bad early ci-place picture clean-flow FORCE
+.PHONY: synth floorplan place cts route finish handoff check-floorplan check-floorplan-bad early ci-place picture clean-flow FORCE
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_2_route.odb
+finish: $(RESULTS)/6_final.gds
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE
@@ -72,8 +77,123 @@ $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/clock.tcl
 
+# ROUTING
+$(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ "$(NUM_CORES) $(HOLD_MARGIN) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_ADJUST_UPPER) $(ROUTE_ITERATIONS) $(FILL_CELLS)" \
+	  $< $(ROUTE_TCL) $(SDC_FUNC)
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route
+	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
+
+# FINAL DATABASE, PARASITICS AND GDS
+$(STAMPS)/finish: $(RESULTS)/5_2_route.odb FORCE
+	@$(STAMP) $@ "$(NUM_CORES)" $< $(FINISH_TCL) $(SDC_FUNC)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/finish
+	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
+
+# The layout streams with the cells kept as instances. The fakeram macros have no layout and stay empty.
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS = $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(RESULTS)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(RESULTS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(RESULTS)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(RESULTS)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	mv $@.tmp $@
+
+# HAND-OFF VIEWS
+HANDOFF := $(FLOW_DIR)/handoff
+
+handoff: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	ONE_CORNER=slow HANDOFF=$(HANDOFF) $(OPENROAD) -log $(LOGS)/7_handoff_slow.log flow/handoff.tcl
+	ONE_CORNER=fast HANDOFF=$(HANDOFF) $(OPENROAD) -log $(LOGS)/7_handoff_fast.log flow/handoff.tcl
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/crsic.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/crsic.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/crsic.spef
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+
+# SCAN AND RESET CHECKS
+.PHONY: scan-check scan-check-bad scan-check-bad-link reset-check reset-check-final reset-check-bad
+
+scan-check: $(RESULTS)/6_final.odb
+	scripts/scan_shift.sh $< $(BUILD_DIR)/checks/scan
+
+# Hand-made netlists that break a chain; the check must fail on each.
+scan-check-bad:
+	scripts/scan_shift.sh tests/cases/scan_tied_enable.v $(BUILD_DIR)/checks/scan-bad
+
+scan-check-bad-link:
+	scripts/scan_shift.sh tests/cases/scan_swapped_link.v $(BUILD_DIR)/checks/scan-bad-link
+
+reset-check: $(RESULTS)/1_synth.v
+	scripts/reset_x.sh $< $(BUILD_DIR)/checks/reset
+
+reset-check-final: $(RESULTS)/6_final.odb
+	scripts/reset_x.sh $< $(BUILD_DIR)/checks/reset-final
+
+# A hand-made netlist whose smp_valid flop has no reset; the check must fail on it.
+reset-check-bad:
+	scripts/reset_x.sh tests/cases/reset_unreset_valid.v $(BUILD_DIR)/checks/reset-bad
+
+# HAND-OFF REPORTS
+# The Gray-bus and clock reports read one corner a session from the final database and its SPEF.
+REPORT_RUN := openroad -no_init -no_splash -threads 2 -exit
+REPORT_DIR := $(BUILD_DIR)/reports
+.PHONY: gray-report clock-report report-cases gray-report-bad-spread gray-report-bad-delay \
+  gray-report-bad-bit gray-report-bad-unbounded clock-report-bad-sinkless clock-report-bad-late-sink
+
+gray-report: $(RESULTS)/6_final.odb
+	@status=0; for corner in slow fast; do \
+	  REPORT_DATABASE=$< REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_CORNER=$$corner \
+	  REPORT_FILE=$(REPORTS)/gray_report_$$corner.txt $(REPORT_RUN) scripts/gray_report.tcl || status=1; \
+	done; exit $$status
+
+clock-report: $(RESULTS)/6_final.odb
+	@status=0; for corner in slow fast; do \
+	  REPORT_DATABASE=$< REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_CORNER=$$corner \
+	  REPORT_FILE=$(REPORTS)/clock_report_$$corner.txt $(REPORT_RUN) scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+# Bad databases made from the built tree; making them must succeed.
+$(REPORT_DIR)/gray_spread.odb: $(RESULTS)/4_cts.odb
+	mkdir -p $(REPORT_DIR)
+	DETOUR_INPUT=$< DETOUR_OUTPUT=$@ DETOUR_BUFFERS=20 $(REPORT_RUN) tests/cases/gray_detour.tcl
+$(REPORT_DIR)/gray_delay.odb: $(RESULTS)/4_cts.odb
+	mkdir -p $(REPORT_DIR)
+	DETOUR_INPUT=$< DETOUR_OUTPUT=$@ DETOUR_BITS="0 1 2 3" DETOUR_BUFFERS=50 $(REPORT_RUN) tests/cases/gray_detour.tcl
+$(REPORT_DIR)/gray_cut.odb: $(RESULTS)/4_cts.odb
+	mkdir -p $(REPORT_DIR)
+	CUT_INPUT=$< CUT_OUTPUT=$@ $(REPORT_RUN) tests/cases/gray_cut.tcl
+$(REPORT_DIR)/clock_late_sink.odb: $(RESULTS)/4_cts.odb
+	mkdir -p $(REPORT_DIR)
+	LATE_INPUT=$< LATE_OUTPUT=$@ $(REPORT_RUN) tests/cases/clock_late_sink.tcl
+report-cases: $(addprefix $(REPORT_DIR)/,gray_spread.odb gray_delay.odb gray_cut.odb clock_late_sink.odb)
+
+# Each of these must fail.
+gray-report-bad-spread: $(REPORT_DIR)/gray_spread.odb
+	REPORT_DATABASE=$< $(REPORT_RUN) scripts/gray_report.tcl
+gray-report-bad-delay: $(REPORT_DIR)/gray_delay.odb
+	REPORT_DATABASE=$< $(REPORT_RUN) scripts/gray_report.tcl
+gray-report-bad-bit: $(REPORT_DIR)/gray_cut.odb
+	REPORT_DATABASE=$< $(REPORT_RUN) scripts/gray_report.tcl
+gray-report-bad-unbounded: $(RESULTS)/4_cts.odb
+	REPORT_DATABASE=$< REPORT_SDC=tests/cases/gray_unbounded.sdc $(REPORT_RUN) scripts/gray_report.tcl
+clock-report-bad-sinkless: $(RESULTS)/4_cts.odb
+	REPORT_DATABASE=$< REPORT_SDC=tests/cases/clock_sinkless.sdc $(REPORT_RUN) scripts/clock_report.tcl
+clock-report-bad-late-sink: $(REPORT_DIR)/clock_late_sink.odb
+	REPORT_DATABASE=$< $(REPORT_RUN) scripts/clock_report.tcl
+
 # CHECKS
 check-floorplan: $(RESULTS)/3_place.odb
+	CHECK_DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The floorplan, utilization, SLVT and scan targets on the final database
+check-floorplan-final: $(RESULTS)/6_final.odb
 	CHECK_DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # A hand-made floorplan that breaks the targets; the check must fail on it.
@@ -93,7 +213,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/stamps
 
 # VERIFICATION
-.PHONY: cases cases-check bench mutants ci
+.PHONY: cases cases-check bench mutants ci signoff check-floorplan-final
 
 # The case folders under tests/cases are generated by the reference model and committed.
 cases:
@@ -110,6 +230,10 @@ mutants:
 
 ci:
 	scripts/ci.sh
+
+# From a clean checkout to GDS, then the sign-off command and the own checks (hours)
+signoff:
+	scripts/signoff.sh
 
 # The lane side alone, over outages that span markers, for the subframe number (slow: about 12 ms simulated).
 UNIT_FRONTEND := rtl/crsic_sync.sv rtl/crsic_reset_sync.sv rtl/crsic_lane_rx.sv rtl/crsic_elastic_buffer.sv rtl/crsic_deskew.sv

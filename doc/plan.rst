@@ -369,6 +369,35 @@ The macro area is 8 x 20.33 x 166.6 + 33.25 x 46.8 = 28,650 um2. The first estim
 - The tracker, register file and ring node sit in the middle of the south strip by the ring, clock and scan pins.
 - Signals use M1 to M7. The grid uses M1 rails, M5 and M6 straps over the macros, and M8 and M9 straps that take the chip grid's feed. IR drop is analysed with the feed at modelled chip-grid points. Each 2048x39 is counted at 2 mW or more and the tap store at 3 mW or more, which their Liberty power with a free-running clock (about 2.9 and 3.0 mW) already exceeds.
 
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails on every row
+     - 0.018 um
+     - 0.54 um
+   * - M5, M6
+     - straps over the logic and the macros, which take them on their M4 supply bars
+     - 0.12 um, 0.288 um
+     - 5.4 um
+   * - M7
+     - straps
+     - 0.544 um
+     - 21.6 um
+   * - M8, M9
+     - block supply pins, taking the chip grid's feed
+     - 1.6 um
+     - 25.2 um
+
+The chip grid above the block is modelled as straps of each rail every 50.4 um that cross the block's M9 straps of the same rail, and every crossing is a feed point (65 for VDD and 65 for VSS, the two rails' straps alternating by 25.2 um). The 3% drop of the specification is for this block alone. In the static analysis the Liberty power of the workload run is used, and each 2048x39 gets another 2 mW and the tap store another 3 mW on top of its Liberty power, so the SRAMs are counted at more than the stated minimum even when the workload leaves them idle.
+
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
 

@@ -28,11 +28,23 @@ proc apply_settings {} {
   }
 }
 
+# Sign-off holds scan_en by case analysis in each mode, so nothing would buffer its 18,000 loads. The flow
+# leaves it free, which also gives the scan paths hold repair. Its delay bound only keeps its endpoints
+# constrained, and is loose because it changes only between shift and capture, at 100 MHz.
+proc read_constraints {sdc} {
+  read_sdc $sdc
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock core_clk -max 0 [get_ports scan_en]
+  set_input_delay -clock core_clk -min 0 [get_ports scan_en]
+  set_max_delay 5000 -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
+
 proc load_stage {odb {sdc ""}} {
   read_db $odb
   apply_settings
   if {$sdc ne ""} {
-    read_sdc $sdc
+    read_constraints $sdc
   }
 }
 

@@ -87,6 +87,8 @@ if {[catch {
   set cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Fillers and decaps only fill the rows left empty, so they are no part of the used area
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
     set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
     if {[$master isBlock]} {
       lappend macros $inst

@@ -1,4 +1,4 @@
-include = "signoff/crsic.limits.toml"
+include = ["signoff/crsic.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 [files]
@@ -68,3 +68,41 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n", "lane_rst_n*"]
 modes = ["func"]
 reason = "each reset port asserts asynchronously and is released through a reset synchronizer in every domain it reaches"
+
+# POWER AND IR DROP
+# The chip grid above the block is modelled as straps of each rail every 50.4 um, crossing the block's
+# M9 straps of that rail; each crossing is a feed point, and the two rails' straps alternate.
+[power]
+mode = "func"
+macro_mw.fakeram7_2048x39 = 2.0
+macro_mw.fakeram7_64x256 = 3.0
+sources.VDD = [
+  ["M9", 9.36, 25.20], ["M9", 9.36, 75.60], ["M9", 9.36, 126.00], ["M9", 9.36, 176.40], ["M9", 9.36, 226.80],
+  ["M9", 34.56, 25.20], ["M9", 34.56, 75.60], ["M9", 34.56, 126.00], ["M9", 34.56, 176.40], ["M9", 34.56, 226.80],
+  ["M9", 59.76, 25.20], ["M9", 59.76, 75.60], ["M9", 59.76, 126.00], ["M9", 59.76, 176.40], ["M9", 59.76, 226.80],
+  ["M9", 84.96, 25.20], ["M9", 84.96, 75.60], ["M9", 84.96, 126.00], ["M9", 84.96, 176.40], ["M9", 84.96, 226.80],
+  ["M9", 110.16, 25.20], ["M9", 110.16, 75.60], ["M9", 110.16, 126.00], ["M9", 110.16, 176.40], ["M9", 110.16, 226.80],
+  ["M9", 135.36, 25.20], ["M9", 135.36, 75.60], ["M9", 135.36, 126.00], ["M9", 135.36, 176.40], ["M9", 135.36, 226.80],
+  ["M9", 160.56, 25.20], ["M9", 160.56, 75.60], ["M9", 160.56, 126.00], ["M9", 160.56, 176.40], ["M9", 160.56, 226.80],
+  ["M9", 185.76, 25.20], ["M9", 185.76, 75.60], ["M9", 185.76, 126.00], ["M9", 185.76, 176.40], ["M9", 185.76, 226.80],
+  ["M9", 210.96, 25.20], ["M9", 210.96, 75.60], ["M9", 210.96, 126.00], ["M9", 210.96, 176.40], ["M9", 210.96, 226.80],
+  ["M9", 236.16, 25.20], ["M9", 236.16, 75.60], ["M9", 236.16, 126.00], ["M9", 236.16, 176.40], ["M9", 236.16, 226.80],
+  ["M9", 261.36, 25.20], ["M9", 261.36, 75.60], ["M9", 261.36, 126.00], ["M9", 261.36, 176.40], ["M9", 261.36, 226.80],
+  ["M9", 286.56, 25.20], ["M9", 286.56, 75.60], ["M9", 286.56, 126.00], ["M9", 286.56, 176.40], ["M9", 286.56, 226.80],
+  ["M9", 311.76, 25.20], ["M9", 311.76, 75.60], ["M9", 311.76, 126.00], ["M9", 311.76, 176.40], ["M9", 311.76, 226.80],
+]
+sources.VSS = [
+  ["M9", 6.16, 50.40], ["M9", 6.16, 100.80], ["M9", 6.16, 151.20], ["M9", 6.16, 201.60], ["M9", 6.16, 252.00],
+  ["M9", 31.36, 50.40], ["M9", 31.36, 100.80], ["M9", 31.36, 151.20], ["M9", 31.36, 201.60], ["M9", 31.36, 252.00],
+  ["M9", 56.56, 50.40], ["M9", 56.56, 100.80], ["M9", 56.56, 151.20], ["M9", 56.56, 201.60], ["M9", 56.56, 252.00],
+  ["M9", 81.76, 50.40], ["M9", 81.76, 100.80], ["M9", 81.76, 151.20], ["M9", 81.76, 201.60], ["M9", 81.76, 252.00],
+  ["M9", 106.96, 50.40], ["M9", 106.96, 100.80], ["M9", 106.96, 151.20], ["M9", 106.96, 201.60], ["M9", 106.96, 252.00],
+  ["M9", 132.16, 50.40], ["M9", 132.16, 100.80], ["M9", 132.16, 151.20], ["M9", 132.16, 201.60], ["M9", 132.16, 252.00],
+  ["M9", 157.36, 50.40], ["M9", 157.36, 100.80], ["M9", 157.36, 151.20], ["M9", 157.36, 201.60], ["M9", 157.36, 252.00],
+  ["M9", 182.56, 50.40], ["M9", 182.56, 100.80], ["M9", 182.56, 151.20], ["M9", 182.56, 201.60], ["M9", 182.56, 252.00],
+  ["M9", 207.76, 50.40], ["M9", 207.76, 100.80], ["M9", 207.76, 151.20], ["M9", 207.76, 201.60], ["M9", 207.76, 252.00],
+  ["M9", 232.96, 50.40], ["M9", 232.96, 100.80], ["M9", 232.96, 151.20], ["M9", 232.96, 201.60], ["M9", 232.96, 252.00],
+  ["M9", 258.16, 50.40], ["M9", 258.16, 100.80], ["M9", 258.16, 151.20], ["M9", 258.16, 201.60], ["M9", 258.16, 252.00],
+  ["M9", 283.36, 50.40], ["M9", 283.36, 100.80], ["M9", 283.36, 151.20], ["M9", 283.36, 201.60], ["M9", 283.36, 252.00],
+  ["M9", 308.56, 50.40], ["M9", 308.56, 100.80], ["M9", 308.56, 151.20], ["M9", 308.56, 201.60], ["M9", 308.56, 252.00],
+]

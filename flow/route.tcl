@@ -1,0 +1,58 @@
+source $::env(FLOW_SCRIPTS)/setup.tcl
+load_stage $::env(RESULTS)/4_cts.odb $::env(SDC)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# M2 and M3 carry the cells' pin access, so they keep more of their tracks in reserve than the upper layers.
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
+set_global_routing_layer_adjustment M4-M7 $::env(ROUTE_ADJUST_UPPER)
+pin_access
+global_route -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -congestion_iterations 100
+save_stage 5_1_grt_first
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -max_passes 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_timing.rpt
+check_placement -verbose
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules, so the check is run for the record and finds nothing to repair.
+check_antennas -report_file $::env(REPORTS)/5_1_antenna.rpt
+
+# FILL
+# Fillers and decaps go in before detailed routing, so that the router sees their rails.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set report $::env(REPORTS)/5_1_grt_timing.txt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_design_area >> $report
+puts [exec head -12 $report]
+save_stage 5_1_grt
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS)/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS)
+check_antennas -report_file $::env(REPORTS)/5_2_antenna.rpt
+save_stage 5_2_route

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+listed=0
+failed=0
+
+# A miss of an own check counts as open when signoff/pending lists it under the check's name.
+pending_row() {
+    [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" 2>&1; then
+        passed=$((passed + 1))
+        echo "=== $name: passed"
+    elif pending_row "$name"; then
+        listed=$((listed + 1))
+        echo "=== $name: failed, listed in signoff/pending"
+    else
+        failed=$((failed + 1))
+        echo "=== $name: failed"
+    fi
+}
+
+fails() {
+    ! "$@"
+}
+
+# BUILD
+step layout make finish
+step handoff make handoff
+
+# SIGN-OFF COMMAND
+step signoff signoff run signoff/crsic.toml ${SIGNOFF_ARGS:-}
+
+# OWN CHECKS
+step scan-check make scan-check
+step reset-check make reset-check
+step reset-check-final make reset-check-final
+step gray-report make gray-report
+step clock-report make clock-report
+step floorplan-final make check-floorplan-final
+
+# OWN CHECKS ON BAD INPUTS
+step scan-check-bad fails make scan-check-bad
+step scan-check-bad-link fails make scan-check-bad-link
+step reset-check-bad fails make reset-check-bad
+step report-cases make report-cases
+for target in gray-report-bad-spread gray-report-bad-delay gray-report-bad-bit gray-report-bad-unbounded \
+    clock-report-bad-sinkless clock-report-bad-late-sink; do
+    step $target fails make $target
+done
+
+echo "$passed passed, $listed listed as pending, $failed failed"
+[ "$failed" -eq 0 ]
