@@ -70,6 +70,8 @@ Script steps:
      - lane a sends every data symbol of samples b to c - 1 as 111100 0100, or 000011 1011 at positive disparity (a code error that keeps the running disparity)
    * - 0x0E
      - a ring access to register b[15:0] cut by a ring reset held for a ns, which falls a quarter period after the c[7:0]-th ``core_clk`` edge following the third ``ring_clk`` edge after the last request byte is driven; a read for c[8] = 0, a write of b[31:16] for c[8] = 1; no answer may leave the node, and a later read shows whether a write was done
+   * - 0x0F
+     - the transmitters restart their subframe grid at sample a, a multiple of 16 that no lane has reached yet, and send a marker there and every 30,720 samples after it
 
 Runs
 ----
@@ -98,13 +100,13 @@ The bench has twelve runs, the most that sign-off takes, each named after its pl
      - two cells 3,000 samples apart on the same ports; both must be updated
      - second review, case 1
    * - ``competing``
-     - streams 2 and 3 on one grid, one symbol apart: a tie goes to the stream whose window comes first, and its next window gives way to the other, now older; the lanes stay aligned past the second marker, so the frame timer wraps from sample 30,719 to 0
+     - streams 2 and 3 on one grid, one symbol apart: a tie goes to the stream whose window comes first, and its next window gives way to the other, now older; the lanes stay aligned past the second marker, so the frame timer wraps from sample 30,719 to 0; 65,600 invalid codes on lane 3 while aligned, which leave as zero bytes and take its code error count to the limit of 65,535, then a clearing write to that count
      - DR3, second review, case 1
    * - ``lane_reset``
-     - each lane reset alone in mid-traffic, with a beat and a ring access right after
+     - each lane reset alone, the first in mid-traffic and the others 300 samples apart in the outage that follows, with a beat and a ring access right after; realignment at the next marker
      - DR7
    * - ``core_reset``
-     - core reset alone in mid-traffic, ring accesses during it (status 1) and right after, a waveform beat in the first cycle after
+     - core reset alone in mid-traffic, ring accesses during it (status 1) and right after, a waveform beat in the first cycle after; reset values, kept taps, and a second setup before the lanes realign
      - DR7
    * - ``ring_reset``
      - ring reset alone in mid-traffic, with a ring access in the first cycle after it; ring resets that cut two writes while the core decodes and executes them (not done, no answer) and a read while it waits for the tap store (no answer); a cell 15 kHz off, which turns the oscillator through every sine table entry, with stream 0's timing estimate one sample late (delays step down); loop gains at their limits (``corr_shift`` 18, ``tap_shift``, ``kp_shift`` and ``ki_shift`` 0), so that the channel estimates clip at 12 bits and both integrators, started near opposite ends, clip at 24 bits; a single error in bit 0 of every captured sample, which at this ``corr_shift`` shows in the taps if a correction is missed
@@ -113,16 +115,29 @@ The bench has twelve runs, the most that sign-off takes, each named after its pl
      - waveform-load contention: a load into a full buffer, an early ``wave_last``, a load cut by its reference symbol, a load for a missing stream
      - second review, case 2
    * - ``lane_errors``
-     - a K28.5 turned into D28.5 by one bit, and a one-symbol slip; realignment at the next marker, where the subframe number wraps from 39 to 0; 65,600 invalid codes on lane 3 during the outage, which take its code error count to the limit of 65,535; clearing writes to ``deskew_errors`` and one lane's ``lane_errors``
+     - a K28.5 turned into D28.5 by one bit, and a one-symbol slip; realignment at the next marker, where the subframe number wraps from 39 to 0; clearing writes to ``deskew_errors`` and lane 1's ``lane_errors``
      - DR8
    * - ``taps``
      - tap-store and ring contention: ring reads and writes of taps during cancel and tracker updates, ECC injection; clearing writes to ``sample_cycles`` and ``update_cycles``, and accesses to addresses with no register (status 2)
      - DR6, DR12
 
+Outages
+~~~~~~~
+
+``lane_reset``, ``core_reset`` and ``lane_errors`` drop alignment in mid-traffic, and the deskew realigns only at the next common marker. With the PHY's markers one subframe apart, each of these runs used to spend about 24,000 samples, three quarters of its length, waiting for that marker. Step 0x0F now restarts the transmitters' subframe grid during the outage, at sample 8,064 in ``lane_reset``, 7,040 in ``core_reset`` and 6,656 in ``lane_errors``, and the lanes realign there.
+
+The block cannot tell this short subframe from a full one:
+
+- out of alignment, the deskew drops every head short of a marker and does not check when markers come (specification, Deskew),
+- the subframe number advances by the markers counted on the reference lane, which is one either way,
+- the stream timers stand still during the outage and restart from the marker.
+
+A real PHY does not shorten a subframe, so this is a stimulus of the bench and not of the PHY. The check that a marker comes exactly 30,720 samples after the last stays in ``competing``, which is aligned from one marker to the next. What the outage runs no longer show is about 24,000 samples of unaligned lane traffic. The only check that used them was the code error count of lane 3 in ``lane_errors``, which moved with its invalid codes to ``competing``, where the lanes stay aligned and the zero bytes are also checked in the words. The model and ``make_cases.py`` place the markers and the interferers' symbols on the same moved grid, and the script stops with an error when a step of the outage comes within 100 samples of the new marker.
+
 Bad inputs
 ----------
 
-``make cases`` also writes three folders that run no traffic and on which the bench must fail. They show that the newer steps can fail, and are run by hand from the project root with the bench that sign-off builds, as ``OUT/bench/obj/bench +test=bad_cut`` with OUT the sign-off output folder.
+``make cases`` also writes four folders that run no traffic and on which the bench must fail. They show that the newer steps can fail, and are run by hand from the project root with the bench that sign-off builds, as ``OUT/bench/obj/bench +test=bad_cut`` with OUT the sign-off output folder.
 
 .. list-table::
    :header-rows: 1
@@ -135,10 +150,13 @@ Bad inputs
      - the answer carries status 0, not 2
    * - ``bad_cut``
      - 0x0E with the reset at the 64th core edge, after the node has started its answer
-     - the monitor sees an answer with no access outstanding
+     - the answer has started, and the monitor sees a frame of one byte leave the node
    * - ``bad_cut_write``
      - 0x0E writing ``cell_timing`` of stream 3 with the reset at the sixth core edge, after the write is done, then 0x0A expecting the reset value
      - the read returns the written value
+   * - ``bad_frame``
+     - 0x0F at sample 64, after the transmitters have started sample 160
+     - the grid cannot restart at a block that is already sent
 
 Coverage
 --------
@@ -157,6 +175,9 @@ Sign-off's coverage check counts the RTL lines and branches that the twelve runs
    * - with them and the exclusions below
      - 99.8% (1860 of 1863)
      - 99.6% (1075 of 1079)
+   * - with the shorter outage runs and the invalid codes moved to ``competing``
+     - 99.8% (1860 of 1863)
+     - 99.6% (1075 of 1079)
 
 Most of the gain is the sine table: the cells of the other runs are at most 60 Hz off, so their phases stayed within 25 table entries of the axes. The exclusions in ``signoff/coverage.toml`` cover code that no input reaches:
 
@@ -166,61 +187,125 @@ Most of the gain is the sine table: the cells of the other runs are at most 60 H
 
 Three reachable places stay unreached, because a run that reaches them would add little else:
 
-- the wrap of the deskew's marker count at 40, which needs an outage of 40 subframes,
+- the wrap of the deskew's marker count at 40, which needs an outage of 40 subframes (with step 0x0F these could be 40 short subframes while one lane is held in reset, which would also bring the second review's case 3 to the top level; not done yet),
 - a stream timer that wraps at the end of symbol 13 without meeting its restart, which only happens when ``cell_timing`` is rewritten in mid-subframe,
 - the clamp of the timing estimate at 254, which needs a path 255 samples late.
+
+Mutants
+-------
+
+Sign-off's mutant check on the bench with the shorter outage runs (``--only mutants``) caught 26 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 26 and 14. The survivors are the same as at ``843a03b``: 1, 3, 12 and 27 over all modules, and 97, 99, 103 and 106 in control logic.
+
+Survivor 103 drops the priority of a ring write of stream 0's ``timing`` over the tracker's own write of that register in the same core cycle. The interface description defines the outcome of that collision (the ring write wins), so a check is missing, but it is one that the bench cannot make:
+
+- every run writes stream 0's ``timing``, but only during setup, long before any update, and the mutant leaves every write that does not meet the tracker's untouched,
+- catching it takes a ring write that reaches the core in the one cycle of the tracker's write, which no port shows; ``update_cycles`` gives only the longest span from the end of a window to the last write of an update, and the specification does not order the writes within an update,
+- a stream of writes around the update would hit that cycle only by chance, since a ring access takes about 300 core cycles.
+
+We have not added a check for it.
 
 Run times
 ---------
 
-Sign-off takes the bench time from all runs together, with a limit of 40 seconds. On the shared build machine we took the CPU time of each run, the least of three, for the bench before and after the additions above: 29.5 s and 30.5 s in all. Most of the increase is the longer ``competing`` run. Sign-off's own figure on the same machine varied from 31.7 s to 40 s with the load from other jobs, and varied as much for the earlier bench, so the margin to the limit is thin on a busy machine.
-
-Sign-off also repeats every run at gate level, on the synthesized netlist and on the final one, each from three random starts and from all ones. We ran it on the synthesized netlist (``build/flow/results/1_synth.v``), with two runs at a time. Every run passed from all four starts. The final netlist did not exist yet, so its half of the check has not been run.
+Sign-off takes the bench time from all runs together, with a limit of 40 seconds, and repeats every run at gate level on the synthesized netlist and on the final one, each from three random starts and from all ones. Most of that time went to the three outage runs and ``competing``. Moving the realigning marker (see Outages) and the invalid codes cut the simulated time of the twelve runs from 7.08 ms to 4.75 ms, and that of the three outage runs from 3.18 ms to 0.87 ms.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - RTL (s)
-     - Synthesized netlist (s, mean of four starts)
+     - Samples
+     - RTL before (s)
+     - RTL after (s)
+     - Synthesized netlist before (s)
+     - Synthesized netlist after (s)
    * - ``workload``
+     - 15,616
      - 2.9
+     - 3.2
+     - 75
      - 75
    * - ``deskew``
-     - 0.9
+     - 6,000
+     - 1.0
+     - 1.0
+     - 21
      - 21
    * - ``mbsfn``
-     - 1.6
+     - 8,912
+     - 1.4
+     - 1.4
+     - 45
      - 45
    * - ``late_cell``
+     - 10,240
      - 1.8
+     - 1.7
+     - 47
      - 47
    * - ``offset_cells``
-     - 3.2
+     - 16,752
+     - 3.0
+     - 2.9
+     - 82
      - 82
    * - ``competing``
-     - 4.5
+     - 31,232 before, 30,848 after
+     - 4.1
+     - 4.1
      - 104
+     - 94
    * - ``lane_reset``
+     - 31,232 before, 8,320 after
      - 4.9
+     - 1.6
      - 124
+     - 38
    * - ``core_reset``
+     - 31,232 before, 7,296 after
      - 4.0
-     - 84
-   * - ``ring_reset``
      - 1.0
-     - 17
-   * - ``loads``
-     - 0.8
-     - 17
-   * - ``lane_errors``
-     - 4.0
-     - 76
-   * - ``taps``
+     - 84
+     - 24
+   * - ``ring_reset``
+     - 5,120
+     - 0.9
      - 0.9
      - 17
+     - 17
+   * - ``loads``
+     - 5,120
+     - 0.8
+     - 0.8
+     - 17
+     - 17
+   * - ``lane_errors``
+     - 31,232 before, 6,912 after
+     - 4.2
+     - 1.0
+     - 76
+     - 23
+   * - ``taps``
+     - 5,632
+     - 1.0
+     - 1.0
+     - 17
+     - 17
    * - all
-     - 30.5
+     - 198,320 before, 126,768 after
+     - 30.0
+     - 20.7
      - 708
+     - about 500
 
-The four starts take about 47 minutes of CPU for one netlist, 27 minutes of wall time with two runs at a time. The final netlist also holds the scan and clock-tree cells, so it should take at least as long. The runs ``lane_reset``, ``core_reset`` and ``lane_errors`` spend about three quarters of their length in an outage that only ends at the next frame marker, 30,720 samples after the first. Starting the transmitters late in a subframe would shorten those outages without removing any check, and is the first step if the gate-level time must come down. ``competing`` cannot be shortened that way, since it must stay aligned from one marker to the next.
+The RTL figures are the least of three CPU times of each run, with the bench before and after the change running side by side on one core each of the shared build machine, so that both saw the same load from other jobs. The runs that the change did not touch came to 12.9 s in both columns, though single runs differ by up to 10%. Sign-off's own figure for the whole bench on the same machine was 31.8 s before the change and 21.6 s and 24.8 s in two bench checks after it, so the load from other jobs still moves it by several seconds.
+
+The gate-level figures before are the mean of all four starts of the earlier sign-off run on the synthesized netlist, with two runs at a time. After the change we ran only the four changed runs, on the same netlist and with the bench built as sign-off builds it, from seed 1 and from all ones, and give the mean of the two. Both starts of every changed run passed. The other runs are unchanged, and their earlier figures are carried over. One start of all twelve runs now takes about 500 s of CPU instead of 708 s, so four starts take about 33 minutes for one netlist. The final netlist did not exist yet, so its half of the check has not been run.
+
+The bench is still about 0.7 s above the 20 s we aimed for, and the gate-level time fell by 30% rather than by half. What is left is set by the design's own time scales:
+
+- ``competing`` must stay aligned from one marker to the next, 30,720 samples,
+- ``offset_cells`` must reach the update of the later cell, 4,800 samples after its window at sample 11,944,
+- ``workload`` runs two full reference-and-gap cycles for its figures,
+- the other runs end shortly after the first cancel that uses an updated channel estimate, which comes after a capture horizon of 4,800 samples.
+
+A further 0.63 ms of the 4.75 ms is spent outside the traffic, mostly in ring accesses that configure the streams before the transmitters start and read the results back after the last word. About a tenth of that could move into the idle ends of the traffic, where the taps no longer change. Shortening any run further would drop one of the checks listed above.

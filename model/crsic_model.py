@@ -286,7 +286,15 @@ def lane_error_flags(symbols, start_disparity):
     return flags
 
 
-def lane_symbols(samples, lane, errors=()):
+def marker_block(block, frame_start=None):
+    """True for a block that the transmitter opens with K28.3. With frame_start (a sample on a block
+    boundary), the subframe grid restarts there and the subframe before it is cut short."""
+    if frame_start is not None and block >= frame_start // BLOCK_SAMPLES:
+        block -= frame_start // BLOCK_SAMPLES
+    return block % SUBFRAME_BLOCKS == 0
+
+
+def lane_symbols(samples, lane, errors=(), frame_start=None):
     """Symbols of one lane as (slot, kind, byte, sample, line_error), from the preamble on.
 
     errors holds (kind, sample) pairs with the sample on a block boundary: kind 1 sends the
@@ -300,7 +308,7 @@ def lane_symbols(samples, lane, errors=()):
         base = BLOCK_SLOTS * block
         first = BLOCK_SAMPLES * block
         kind = error_at.get(block, 0)
-        if block % SUBFRAME_BLOCKS == 0:
+        if marker_block(block, frame_start):
             symbols.append((base, MARKER, 0x7C, first, 0))
         elif kind == 1:
             symbols.append((base, DATA, 0xBC, -2, 1))
@@ -812,14 +820,14 @@ class Lane:
 
 
 class Crsic:
-    def __init__(self, samples, streams=4, errors=None):
+    def __init__(self, samples, streams=4, errors=None, frame_start=None):
         errors = errors or {}
         self.core = Core(streams)
         self.lanes = [Lane() for _ in range(4)]
         self.symbols = []
         self.error_flags = []
         for lane in range(4):
-            symbols = lane_symbols(samples, lane, errors.get(lane, ()))
+            symbols = lane_symbols(samples, lane, errors.get(lane, ()), frame_start)
             self.symbols.append({slot: (kind, value, sample) for slot, kind, value, sample, _ in symbols})
 
             # The transmitter's disparity at the first marker depends on how many idles the bench

@@ -24,7 +24,9 @@ from crsic_model import (BLOCK_SAMPLES, BUFFER_STATE, CAPTURE_SKIPS, CELL_TIMING
 #   - resets and lane errors fall where no capture window or correlation is running, and the
 #     words just before them are flagged as possibly missing,
 #   - runs with an outage keep every stream's committed frequency at 0 until it is over,
-#     because the oscillators only advance on words that leave.
+#     because the oscillators only advance on words that leave,
+#   - an outage ends at a subframe grid that the transmitters restart during it, and its steps
+#     end before that marker.
 # The script stops with an error when a scenario breaks one of these rules.
 
 STREAMS = 4
@@ -34,6 +36,12 @@ SLOTS_PER_SAMPLE = model.BLOCK_SLOTS / BLOCK_SAMPLES
 LOAD_MARGIN = 200
 RING_MARGIN = 100
 SAMPLE_RATE = 30.72e6
+
+# Outage runs restart the subframe grid at these samples. A real PHY's next marker would come a
+# full subframe after the first, and the runs would wait for it with nothing left to check.
+LANE_RESET_MARKER = 8064
+CORE_RESET_MARKER = 7040
+LANE_ERRORS_MARKER = 6656
 
 SERVING_LEVEL = 1600.0
 NOISE_LEVEL = 40.0
@@ -102,12 +110,15 @@ class Pilot:
         return (mask >> symbol) & 1
 
     # reference symbols around the run
-    def build(self, first_subframe, length):
-        for ordinal in range(-1, length // SUBFRAME_SAMPLES + 3):
+    def build(self, first_subframe, markers):
+        for ordinal, marker in enumerate(markers, -1):
             subframe = (first_subframe + ordinal) % 40
-            base = self.cell_timing + SUBFRAME_SAMPLES * ordinal
+            base = self.cell_timing + marker
             for symbol in range(14):
                 if not self.is_reference(subframe, symbol):
+                    continue
+                if (ordinal + 2 < len(markers)
+                        and base + SYMBOL_STARTS[symbol] + SYMBOL_LENGTHS[symbol] > self.cell_timing + markers[ordinal + 2]):
                     continue
                 waveform = [(clip16(self.generator.gauss(0, PILOT_LEVEL)), clip16(self.generator.gauss(0, PILOT_LEVEL)))
                             for _ in range(2048)]
@@ -153,13 +164,15 @@ class Pilot:
 
 # CASE BUILDER
 class Case:
-    def __init__(self, name, seed, length, lanes, first_subframe):
+    def __init__(self, name, seed, length, lanes, first_subframe, frame_start=None):
         assert length % BLOCK_SAMPLES == 0
+        assert frame_start is None or (frame_start % BLOCK_SAMPLES == 0 and 0 < frame_start < length)
         self.name = name
         self.generator = random.Random(seed)
         self.length = length
         self.lanes = lanes
         self.first_subframe = first_subframe
+        self.frame_start = frame_start
         self.errors = {}
         self.pilots = []
         self.script = []
@@ -179,9 +192,19 @@ class Case:
     # SIGNALS
     def add_pilot(self, *arguments, **options):
         pilot = Pilot(self.generator, *arguments, **options)
-        pilot.build(self.first_subframe, self.length)
+        pilot.build(self.first_subframe, self.markers())
         self.pilots.append(pilot)
         return pilot
+
+    # Subframe starts from the one before the run to past its end. A moved grid cuts the first
+    # subframe short.
+    def markers(self):
+        if self.frame_start is None:
+            return [SUBFRAME_SAMPLES * ordinal for ordinal in range(-1, self.length // SUBFRAME_SAMPLES + 3)]
+        starts = [-SUBFRAME_SAMPLES, 0, self.frame_start]
+        while starts[-1] < self.length + SUBFRAME_SAMPLES:
+            starts.append(starts[-1] + SUBFRAME_SAMPLES)
+        return starts
 
     def synthesize(self):
         generator = self.generator
@@ -215,7 +238,7 @@ class Case:
             self.interference[sample] = [0j] * 4
 
     def build_model(self):
-        self.crsic = model.Crsic(self.signal, STREAMS, self.errors)
+        self.crsic = model.Crsic(self.signal, STREAMS, self.errors, self.frame_start)
 
     # SCRIPT STEPS
     def emit(self, opcode, a=0, b=0, c=0):
@@ -357,6 +380,8 @@ class Case:
         self.started = True
         self.cursor = 0
         self.emit(0x08, idles)
+        if self.frame_start is not None:
+            self.emit(0x0F, self.frame_start)
 
     def lane_error(self, lane, kind, sample):
         self.emit(0x06, kind, lane, sample)
@@ -368,6 +393,11 @@ class Case:
         self.last_wait = model.sample_slot(sample)
         self.move(self.last_wait)
         self.emit(0x01, sample)
+
+    def before_marker(self):
+        """The steps of an outage must end before the moved subframe grid realigns the lanes."""
+        if self.cursor > model.sample_slot(self.frame_start) - RING_MARGIN * SLOTS_PER_SAMPLE:
+            raise model.ModelError("%s: the steps run up to the marker at sample %d" % (self.name, self.frame_start))
 
     def finish(self, hold_ns=2000):
         self.crsic.finish()
@@ -713,18 +743,28 @@ def run_offset_cells():
 def run_competing():
     # Streams 2 and 3 on one grid, one symbol apart: the first window is a tie and goes to stream 2, whose next
     # window must then give way to stream 3, now the older.
-    case = Case("competing", 1212, 31232, lanes_typical(), 14)
+    case = Case("competing", 1212, SUBFRAME_SAMPLES + 128, lanes_typical(), 14)
     early = case.add_pilot(0, 0x0204, main_delay=9, frequency=15.0)
     late = case.add_pilot(0, 0x0408, main_delay=13, frequency=-30.0)
+
+    # Lane 3 sends invalid codes for 65,600 data symbols while the lanes stay aligned, which takes
+    # its code error count to the limit. The symbols decode as 0 and go out in the words.
+    invalid = (13000, 29400)
+    case.errors = {3: [(3,) + invalid]}
     prepare(case, [(2, early), (3, late)])
     case.start()
+    case.invalid_codes(3, *invalid)
 
     case.wait(9600)
     case.load(2, early.next_instance(9600))
     case.load(3, late.next_instance(9600))
 
     case.finish()
-    case.read_health(0x00F1)
+    case.read_health(0x00F1, lanes_with_errors=(3,))
+    if case.crsic.core.lane_errors[3][0] < 0xFFFF:
+        raise model.ModelError("competing: lane 3 counts %d code errors" % case.crsic.core.lane_errors[3][0])
+    case.write(model.REG_LANE_ERRORS + 3, 0)
+    case.read(model.REG_LANE_ERRORS + 3)
     final_streams(case, (2, 3))
     case.read_taps(range(8, 16), (0, 1))
     case.end()
@@ -732,30 +772,31 @@ def run_competing():
 
 
 def run_lane_reset():
-    case = Case("lane_reset", 606, 31232, lanes_typical(), 3)
+    case = Case("lane_reset", 606, LANE_RESET_MARKER + 256, lanes_typical(), 3, frame_start=LANE_RESET_MARKER)
     pilots = [case.add_pilot(0, PORT01_MASK, main_delay=11, frequency=1.5, configured_frequency=0),
               case.add_pilot(0, PORT23_MASK, main_delay=11, frequency=1.5, configured_frequency=0),
               case.add_pilot(1000, PORT01_MASK, main_delay=5, frequency=-2.0, configured_frequency=0),
               case.add_pilot(1000, PORT01_MASK, main_delay=5, frequency=-2.0, configured_frequency=0)]
-    prepare(case, list(enumerate(pilots)), silence=(6000, 30208))
+    prepare(case, list(enumerate(pilots)), silence=(5600, LANE_RESET_MARKER - 512))
     case.start()
 
     # Each lane is reset twice, once followed by a ring access and once by a waveform beat.
-    plan = [(5600, 0, "ring", model.REG_ID), (6400, 1, "beat", 0), (7200, 2, "ring", stream_register(2, CELL_TIMING)),
-            (8000, 3, "beat", 1), (8800, 0, "beat", 2), (9600, 1, "ring", model.REG_CONFIG),
-            (10400, 2, "beat", 3), (11200, 3, "ring", model.REG_LOOP_GAIN)]
+    plan = [(5200, 0, "ring", model.REG_ID), (5500, 1, "beat", 0), (5800, 2, "ring", stream_register(2, CELL_TIMING)),
+            (6100, 3, "beat", 1), (6400, 0, "beat", 2), (6700, 1, "ring", model.REG_CONFIG),
+            (7000, 2, "beat", 3), (7300, 3, "ring", model.REG_LOOP_GAIN)]
     for sample, lane, kind, target in plan:
         case.wait(sample)
         case.reset(lane, 400)
         if kind == "ring":
             case.access_after_reset(target)
         else:
-            case.beat_after_reset(target, pilots[target].next_instance(SUBFRAME_SAMPLES - 1))
-    case.wait(12000)
+            case.beat_after_reset(target, pilots[target].next_instance(LANE_RESET_MARKER - 1))
+    case.wait(7600)
     case.read(model.REG_STATUS, 0x11F1)
     case.read(model.REG_DESKEW_ERRORS)
     for stream in range(4):
         case.read(stream_register(stream, BUFFER_STATE))
+    case.before_marker()
 
     case.finish()
     case.read_health(0x00F1)
@@ -767,22 +808,22 @@ def run_lane_reset():
 
 
 def run_core_reset():
-    case = Case("core_reset", 707, 31232, lanes_typical(), 28)
+    case = Case("core_reset", 707, CORE_RESET_MARKER + 256, lanes_typical(), 28, frame_start=CORE_RESET_MARKER)
     port0 = case.add_pilot(0, PORT01_MASK, main_delay=13, frequency=2.5, configured_frequency=0)
     port2 = case.add_pilot(0, PORT23_MASK, main_delay=13, frequency=2.5, configured_frequency=0)
-    prepare(case, [(0, port0), (1, port2)], silence=(6000, 30208))
+    prepare(case, [(0, port0), (1, port2)], silence=(5600, CORE_RESET_MARKER - 512))
     case.start()
 
-    case.wait(5600)
+    case.wait(5200)
     case.reset(4, 3000)
     case.access_in_reset(model.REG_ID)
     case.access_after_reset(model.REG_LOOP_GAIN)
-    case.wait(7000)
+    case.wait(6000)
     case.reset(4, 2000)
-    case.beat_after_reset(0, port0.next_instance(SUBFRAME_SAMPLES - 1))
+    case.beat_after_reset(0, port0.next_instance(CORE_RESET_MARKER - 1))
 
     # reset values and kept taps
-    case.wait(7600)
+    case.wait(6400)
     case.read(model.REG_SUBFRAME, 0x3FF)
     case.read(model.REG_STATUS, 0x11F1)
     case.read(model.REG_DESKEW_ERRORS)
@@ -798,7 +839,8 @@ def run_core_reset():
         case.write(stream_register(stream, NORMAL_MASK), pilot.normal_mask)
         case.write(stream_register(stream, TIMING), pilot.timing)
         case.write(stream_register(stream, STREAM_CONTROL), 1)
-    case.load(1, port2.next_instance(SUBFRAME_SAMPLES - 1))
+    case.load(1, port2.next_instance(CORE_RESET_MARKER - 1))
+    case.before_marker()
 
     case.finish()
     case.read_health(0x01F1)
@@ -911,7 +953,7 @@ def run_loads():
 
 def run_lane_errors():
     lanes = [(0, 0, 2, 5), (0, 3020, 6, 1), (0, 5540, 0, 8), (0, 1260, 11, 3)]
-    probe = Case("lane_errors", 1010, 31232, lanes, 39)
+    probe = Case("lane_errors", 1010, LANE_ERRORS_MARKER + 256, lanes, 39, frame_start=LANE_ERRORS_MARKER)
     port0 = probe.add_pilot(0, PORT01_MASK, main_delay=9, frequency=-1.0, configured_frequency=0)
     port1 = probe.add_pilot(0, PORT01_MASK, main_delay=9, frequency=-1.0, configured_frequency=0)
     probe.stream_pilots = {0: 0, 1: 1}
@@ -920,18 +962,15 @@ def run_lane_errors():
     # The slip comes first, with the lanes aligned. The D28.5 follows while they are not, because
     # the byte it decodes to depends on the transmitter's disparity, which the model cannot know.
     slip, flip = None, None
-    for sample in range(6400, 12000, BLOCK_SAMPLES):
+    for sample in range(5536, 6400, BLOCK_SAMPLES):
         if slip is None and usable_error(probe.signal, 2, 2, sample):
             slip = sample
         elif slip is not None and sample >= slip + 48 and usable_error(probe.signal, 1, 1, sample):
             flip = sample
             break
     case = probe
-    # Lane 3 sends invalid codes through most of the outage, enough to take its code error count
-    # to the limit.
-    invalid = (flip + 512, flip + 512 + 16400)
-    case.errors = {2: [(2, slip)], 1: [(1, flip)], 3: [(3,) + invalid]}
-    case.silence(flip + 256, 30208)
+    case.errors = {2: [(2, slip)], 1: [(1, flip)]}
+    case.silence(flip + 256, LANE_ERRORS_MARKER - 512)
     case.build_model()
     case.read(model.REG_ID, 0xFFFFFF)
     case.write(model.REG_LOOP_GAIN, LOOP_GAIN)
@@ -943,24 +982,26 @@ def run_lane_errors():
     case.start()
     case.lane_error(2, 2, slip)
     case.lane_error(1, 1, flip)
-    case.invalid_codes(3, *invalid)
 
     # The outage stops the stream timers, so these waveforms serve the first symbol after it.
-    case.wait(5300)
-    case.load(0, port0.next_instance(SUBFRAME_SAMPLES - 1))
-    case.load(1, port1.next_instance(SUBFRAME_SAMPLES - 1))
-    case.wait(flip + 1600)
+    case.wait(5200)
+    case.load(0, port0.next_instance(LANE_ERRORS_MARKER - 1))
+    case.load(1, port1.next_instance(LANE_ERRORS_MARKER - 1))
+    case.wait(flip + 400)
     case.read(model.REG_DESKEW_ERRORS)
     case.read(model.REG_STATUS, 0x11F1)
+    case.before_marker()
 
     case.finish()
-    case.read_health(0x01F1, lanes_with_errors=(1, 2, 3))
+    case.read_health(0x01F1, lanes_with_errors=(1, 2))
+    if not any(case.crsic.core.lane_errors[1]):
+        raise model.ModelError("lane_errors: lane 1 counts %s" % case.crsic.core.lane_errors[1])
     case.read(model.REG_SUBFRAME, 0x3FF)
     case.write(model.REG_DESKEW_ERRORS, 1)
-    case.write(model.REG_LANE_ERRORS + 3, 0)
+    case.write(model.REG_LANE_ERRORS + 1, 0)
     case.read(model.REG_DESKEW_ERRORS)
-    case.read(model.REG_LANE_ERRORS + 3)
     case.read(model.REG_LANE_ERRORS + 1)
+    case.read(model.REG_LANE_ERRORS + 2)
     final_streams(case, range(2))
     case.read_taps(range(8), (0, 1))
     case.end()
@@ -974,7 +1015,7 @@ def usable_error(signal, lane, kind, sample):
     After the error the receiver's running disparity is the opposite of the transmitter's until
     the first sub-block that is not a plain neutral one. That sub-block must be unbalanced,
     because a receiver may count the other kind (D.x.3 or D.7 in the wrong column) either way."""
-    if sample % SUBFRAME_SAMPLES == 0:
+    if model.marker_block(sample // BLOCK_SAMPLES, LANE_ERRORS_MARKER):
         return False
     block = signal[sample:sample + BLOCK_SAMPLES]
     values = []
@@ -1095,13 +1136,15 @@ RUNS = {
 
 # BAD INPUTS
 # The bench must fail on each of these folders, which run no traffic: an access expected to find
-# no register at the ID register, a read whose ring reset comes after its answer has started, and
-# a write whose ring reset comes after it was done, with a read that expects it undone.
+# no register at the ID register, a read whose ring reset comes after its answer has started, a
+# write whose ring reset comes after it was done, with a read that expects it undone, and a
+# subframe grid moved to a block that the transmitters have already sent.
 BAD_SCRIPTS = {
     "bad_unmapped": [(0x0C, 0, model.REG_ID, 0)],
     "bad_cut": [(0x0E, 300, model.REG_ID, 64), (0x09, 0, 1000, 0)],
     "bad_cut_write": [(0x0E, 300, 0x1234 << 16 | stream_register(3, CELL_TIMING), 0x106),
                       (0x0A, 1, stream_register(3, CELL_TIMING), 0)],
+    "bad_frame": [(0x08, 32, 0, 0), (0x01, 160, 0, 0), (0x0F, 64, 0, 0)],
 }
 
 
