@@ -28,6 +28,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_timing.rpt
 check_placement -verbose
+save_stage 5_1_grt_repair
 
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rules, so the check is run for the record and finds nothing to repair.

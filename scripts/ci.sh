@@ -24,12 +24,18 @@ fails() {
     ! "$@"
 }
 
-step "sign-off lock, design, bench and mutants" \
-    signoff run signoff/crsic.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step "sign-off lock, design, bench, mutants and coverage" \
+    signoff run signoff/crsic.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+step "bench fails on the bad case folders" \
+    make bench-bad
 step "flow through global placement, early sign-off and floorplan targets" \
     make ci-place NUM_CORES=8
 step "floorplan check fails on a bad floorplan" \
     fails make check-floorplan-bad
+step "scan shift check fails on a broken chain" \
+    fails make scan-check-bad
+step "reset check fails on an unreset control output" \
+    fails make reset-check-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,7 @@
 include = ["signoff/crsic.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
+# At 150,000 placed cells the gate simulations and the flat timing sessions take several times the default time-outs.
+patience = 4
 
 [files]
 synth = "build/flow/results/1_synth.v"
