@@ -402,3 +402,136 @@ Clock tree targets
 ~~~~~~~~~~~~~~~~~~
 
 ``core_clk`` enters at the middle of the south edge. Its tree must reach flops in every channel and at both ends of the strip within 350 ps of insertion delay, to match the neighbours, with 80 ps of skew. Each lane clock must reach its receiver and the write side of its elastic buffer within 350 ps, for the PHY's hold window, with 80 ps of skew. Every Gray pointer bus must arrive at its first synchronizer stage with a spread of at most 250 ps between its bits and each bit within 800 ps. The lane flops sit at the west edge while their synchronizers are in the core tree, so the Gray spread works against the insertion cap.
+
+Clock tree specification
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/clock.tcl`` builds the trees on the placed database. The terms follow *Clock Tree Concepts & Specifications* ("The objects the engine reasons about", "Skew groups"), and the buffer at the ``core_clk`` port is the boundary cell of *Clock Tree Synthesis, part 1* ("Boundary cell insertions").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Root
+     - Sinks
+     - Built by
+   * - ``core_clk``
+     - BUFx16f one micron inside the port
+     - 16,972 register and 9 SRAM clock pins
+     - our own leaves, branches and balance
+   * - ``lane_clk0`` to ``lane_clk3``
+     - output of ``u_lane_clock_mux`` at the west edge
+     - 167 registers each
+     - ``clock_tree_synthesis``
+   * - ``ring_clk``
+     - output of ``u_ring_clock_mux``
+     - 90 registers
+     - ``clock_tree_synthesis``
+
+- Each clock is one skew group. No two clocks are balanced against each other, because every crossing is a synchronizer or a qualified word under ``set_max_delay -ignore_clock_latency``.
+- Clock gates and clock muxes pass the clock through. Their ``ENA``, ``SE`` and select pins are exclude pins, and no pin is ignored.
+- The test input of each clock mux hangs on a ``core_clk`` leaf like a register. It carries ``core_clk`` into a lane or ring tree in shift mode only, where the two trees are not balanced and the scan chains change domain through lockup latches.
+- Wires are estimated with the M5 values (19.3 ohm/um, 0.17 fF/um) and routed on M4 to M7. The core tree has no non-default rule.
+- The tree's own cells are LVT (BUFx8 leaves, BUFx12 and BUFx16f branches, BUFx4 delay chains, ICGx4 gates). The resizer picks its repeaters from every threshold voltage.
+
+Clock gates
+^^^^^^^^^^^
+
+Synthesis leaves 353 ICGx1 gates. Each of the four stream gates drives 1,609 sinks over half the die, 14 nested gates among them, and would need three or four tree levels of its own. We split every gate by location into copies with the same ``CLK``, ``ENA`` and ``SE`` nets, each with at most 40 sinks within a 50 um span, and place each copy among its sinks. This gives 986 gates. All are resized to ICGx4 LVT, because ICGx1 RVT took 70 ps to drive a tree root. The don't-use entry for ``ICG*`` keeps the resizer off the gates, so the flow swaps them itself. ``repair_design`` buffers the shared enable nets after the tree.
+
+Core tree
+^^^^^^^^^
+
+- Leaves group the sinks of the root and of every gate by recursive bisection, at most 20 within 30 um, each under a BUFx8 at its centre. An SRAM clock pin (25 fF) gets a BUFx12 of its own.
+- Three branch levels group the leaves and gates on the root, at most 12 within 60 um (BUFx12), 8 within 150 um and 6 within 400 um (BUFx16f). A gate that drives other gates skips the first level, so its delay takes that level's place.
+- ``repair_clock_nets`` repeats every clock wire longer than 100 um. The resizer's own limit follows the slew limit and left 200 um spans that cost 70 ps each.
+- A chain of BUFx4 (25 ps a stage at SS) at a leaf's input lifts the leaf's mean arrival to the 99th percentile of all leaves. The latest leaves sit behind two gates and get no chain.
+- Each SRAM is balanced by the same step to the flops that register its outputs, since its clock pin is a leaf of its own gate's tree.
+
+The lane and ring trees come from ``clock_tree_synthesis`` with BUFx8, BUFx12 and BUFx16f in clusters of 30 within 40 um, while ``core_clk`` is removed from the constraints.
+
+Measured
+^^^^^^^^
+
+Arrival at every register and SRAM clock pin, with derates set to 1, from placement parasitics (``$REPORTS/4_1_tree.txt``, in ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS min
+     - SS max
+     - SS skew
+     - FF min
+     - FF max
+     - FF skew
+   * - ``core_clk``
+     - 377.3
+     - 413.0
+     - 35.7
+     - 222.7
+     - 272.1
+     - 49.5
+   * - ``lane_clk0``
+     - 199.9
+     - 216.8
+     - 17.0
+     - 101.7
+     - 111.2
+     - 9.5
+   * - ``lane_clk1``
+     - 173.9
+     - 192.8
+     - 19.0
+     - 87.6
+     - 98.3
+     - 10.7
+   * - ``lane_clk2``
+     - 167.3
+     - 186.5
+     - 19.2
+     - 84.3
+     - 95.0
+     - 10.7
+   * - ``lane_clk3``
+     - 189.8
+     - 205.7
+     - 15.9
+     - 96.1
+     - 105.1
+     - 9.0
+   * - ``ring_clk``
+     - 275.3
+     - 290.5
+     - 15.2
+     - 146.7
+     - 155.6
+     - 8.8
+
+- Port registers (``smp_*``, ``wave_*``, ``ring_*`` and scan) lie within 23 ps of their clock's mean arrival at both corners.
+- ``core_clk`` misses the 350 ps insertion cap at SS by 63 ps. The farthest registers are about 400 um from the port, the repeated M5 trunk costs about 0.45 ps/um, and the latest leaves add two gates, two branch levels and a leaf. At FF the cap holds.
+- ``report_clock_skew`` gives larger figures (299 ps for ``core_clk``), because it includes the gating checks at the gates' clock pins, which sit upstream of their leaves.
+- The tree holds 1,598 leaves, 129 branch buffers, 4,775 delay buffers, 181 lane and ring buffers and 986 gates.
+
+These figures come from one run of ``flow/clock.tcl`` on the placed database of this floorplan, with the settings of ``flow/config.mk`` on four threads. It took 16 minutes, three of them for the trees. Timing repair after the tree gives the following, from placement parasitics with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+   * - setup WNS
+     - -40.2 ps
+     - +222 ps
+   * - setup TNS
+     - -161.3 ps
+     - 0
+   * - hold WNS
+     - +11.8 ps
+     - +10.0 ps
+
+- Setup was -29.6 ps at placement with ideal clocks. Fourteen endpoints stay short at SS, nine of them ``smp_data`` output registers and two in a regenerator's cross products.
+- One more BUFx4 on the leaves of the ``smp_data`` registers, as useful skew, took setup at SS to -24.2 ps and TNS to -77.3 ps. It also put those registers 35 ps after the mean arrival, past the 30 ps port window, so the flow does not use it.
+- Hold repair adds 12,704 buffers (1.9% of the cell area) in two passes. The second pass closes the waveform port's input paths at FF, whose registers sit 23 ps after the mean arrival there.
+- Routing, extraction and sign-off have not been run on this tree, and the shift mode was not timed.

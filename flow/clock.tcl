@@ -1,77 +1,365 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 load_stage $::env(RESULTS)/3_place.odb $::env(SDC)
 
+# CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um; the tree is routed on M5 and above at about 19.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# MACRO CLOCK PINS
-# The tree builder puts the SRAMs on a macro tree of their own, clocked well ahead of the flops next to
-# their pins. Their clock pins are taken off the net for the build and hung on the register tree after.
 set block [ord::get_db_block]
-set macro_clocks {}
+set db [ord::get_db]
+
+# PORT BUFFER
+# The port's driver sees only this buffer's pin, so the port itself adds a few picoseconds and not 40.
+set port [$block findBTerm core_clk]
+set box [$port getBBox]
+set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+set y [expr {[$box yMax] / 1000.0 + 1.0}]
+insert_buffer -net core_clk -buffer_cell [primary_cell BUFx16f] -location [list $x $y] \
+  -buffer_name core_clk_port_buffer -net_name core_clk_root
+
+# CLOCK GATE SPLITTING
+# A gate whose registers spread over the die would need a deep tree of its own behind it. Such a gate
+# is split by location into copies with the same inputs, each placed among its own sinks.
+proc split_sinks {items limit span} {
+  set count [llength $items]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count < 4 || ($count <= $limit && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {$count / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
+}
+
+proc centre {items} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    incr sum_x [lindex $item 1]
+    incr sum_y [lindex $item 2]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+set span [expr {int($::env(CLOCK_GATE_SPAN) * [$block getDefUnits])}]
+set gates [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set copies 0
+foreach gate $gates {
+  set items {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend items [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  set groups [split_sinks $items $::env(CLOCK_GATE_SINKS) $span]
+  if {[llength $groups] == 1} continue
+
+  # The gate keeps the group nearest to it, and each other group gets a copy.
+  set location [$gate getLocation]
+  set nearest [lindex [lsort -integer -index 1 [lmap group $groups {
+    lassign [centre $group] cx cy
+    list $group [expr {abs($cx - [lindex $location 0]) + abs($cy - [lindex $location 1])}]
+  }]] 0 0]
+  set index 0
+  foreach group $groups {
+    if {$group eq $nearest} {
+      $gate setLocation {*}[centre $group]
+      continue
+    }
+    set name [$gate getName]_copy[incr index]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    foreach term {CLK ENA SE} {
+      [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+    $copy setLocation {*}[centre $group]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+puts "Clock gates: [llength $gates] in the netlist, $copies copies added"
+
+# CLOCK GATE SIZE
+# ICGx1 needs 70 ps to drive a tree root; the don't-use list keeps synthesis off the larger gates only.
+set gate_master [$db findMaster $::env(CLOCK_GATE_SIZE)]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend macro_clocks [list $inst $pin [[$pin getNet] getName]]
-  $pin disconnect
-}
-
-# The net that feeds a clock net, through the tree's buffers
-proc tree_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[$driver getInst] getFirstInput] getNet]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
   }
 }
-
-# CLOCK TREE
-set buffers [list [primary_cell BUFx4] [primary_cell BUFx8] [primary_cell BUFx12]]
-clock_tree_synthesis -buf_list $buffers -root_buf [primary_cell BUFx12] -sink_clustering_enable \
-  -balance_levels -repair_clock_nets
-
-# Each macro takes the leaf of its own clock's tree whose buffer stands nearest to its pins
-foreach item $macro_clocks {
-  lassign $item inst pin name
-  set box [$inst getBBox]
-  set edge_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
-  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best [$block findNet $name]
-  set distance Inf
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {[[tree_root $net] getName] ne $name} continue
-    set location [[$driver getInst] getLocation]
-    set d [expr {abs([lindex $location 0] - $edge_x) + abs([lindex $location 1] - $centre_y)}]
-    if {$d < $distance} {
-      set distance $d
-      set best $net
-    }
-  }
-  $pin connect $best
-}
-set_propagated_clock [all_clocks]
-repair_clock_nets
+detailed_placement
 estimate_parasitics -placement
+
+# LANE AND RING TREES
+# The lane and ring trees are small and the tree builder balances their gates well. core_clk is taken
+# out of the constraints for this step, so that the builder leaves the core tree to the steps below.
+set_propagated_clock [all_clocks]
+delete_clock [get_clocks core_clk]
+set buffers [lmap cell {BUFx8 BUFx12 BUFx16f} {primary_cell $cell}]
+clock_tree_synthesis -buf_list $buffers -root_buf [primary_cell BUFx16f] -sink_clustering_enable \
+  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+  -repair_clock_nets
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# CORE TREE
+# The core tree is built from the leaves up. Every register and macro clock pin hangs on a leaf buffer,
+# leaves and gates hang on branch buffers, and branches hang on the port buffer. Gates stay where they are
+# in the netlist, so a leaf behind a gate is one or two gate delays later than a free one until the
+# balance step below.
+set counter 0
+proc add_buffer {cell name input items} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster [primary_cell $cell]] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  foreach item $items {
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $net
+  }
+  $inst setLocation {*}[centre $items]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc net_sinks {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend items [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  return $items
+}
+
+proc is_gate_clock {iterm} {
+  expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}
+}
+
+set port_buffer [[lindex [[$block findNet core_clk] getITerms] 0] getInst]
+set root [[$port_buffer getFirstOutput] getNet]
+
+# Gate outputs below the root, nested gates included
+set gate_nets {}
+set frontier [list $root]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![is_gate_clock $iterm]} continue
+      set output [[[$iterm getInst] findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend next $output
+      }
+    }
+  }
+  set gate_nets [concat $gate_nets $next]
+  set frontier $next
+}
+
+# LEAVES
+# A macro clock pin (25 fF) gets a leaf of its own, a BUFx12.
+set leaf_span [expr {int($::env(CLOCK_LEAF_SPAN) * [$block getDefUnits])}]
+set leaves {}
+foreach net [concat $gate_nets [list $root]] {
+  set registers {}
+  set groups {}
+  foreach item [net_sinks $net] {
+    set iterm [lindex $item 0]
+    if {[is_gate_clock $iterm]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend groups [list $item]
+    } else {
+      lappend registers $item
+    }
+  }
+  if {[llength $registers]} {
+    set groups [concat $groups [split_sinks $registers $::env(CLOCK_LEAF_SINKS) $leaf_span]]
+  }
+  foreach group $groups {
+    set cell [expr {[[[[lindex $group 0 0] getInst] getMaster] isBlock] ? "BUFx12" : "BUFx8"}]
+    lappend leaves [add_buffer $cell clock_leaf_[incr counter] $net $group]
+  }
+}
+
+# BRANCHES
+# A gate that drives other gates joins the tree one level up, so that its own delay takes the place
+# of the first branch level and the nested gate's paths grow by one gate only.
+set level 0
+foreach {limit span cell} $::env(CLOCK_BRANCH_LEVELS) {
+  set items [net_sinks $root]
+  if {[incr level] == 1} {
+    set items [lmap item $items {
+      set iterm [lindex $item 0]
+      if {[is_gate_clock $iterm]} {
+        set drives_gates 0
+        foreach sink [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+          if {![$sink isOutputSignal] && [is_gate_clock $sink]} {
+            set drives_gates 1
+          }
+        }
+        if {$drives_gates} continue
+      }
+      set item
+    }]
+  }
+  if {[llength $items] <= $limit} break
+  foreach group [split_sinks $items $limit [expr {int($span * [$block getDefUnits])}]] {
+    add_buffer $cell clock_branch_[incr counter] $root $group
+  }
+}
+detailed_placement
+
+# REPEATERS
+# The resizer's own wire limit comes from the slew limit and leaves 200 um spans of M5, which cost
+# 70 ps each. A shorter limit keeps the trunk near its best delay per micron.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $::env(CLOCK_REPEATER_DISTANCE)
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCE
+# Each leaf is brought to the common arrival by a chain of delay buffers at its input. The target is a
+# high quantile of the leaves' mean arrivals, so that a few far leaves do not delay all the others.
+proc registers_below {inst} {
+  set names {}
+  set stack [list [[$inst getFirstOutput] getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $cell] || [is_gate_clock $iterm]} {
+        lappend stack [[[$iterm getInst] getFirstOutput] getNet]
+      } else {
+        lappend names [string map {\\ {}} [$iterm getName]]
+      }
+    }
+  }
+  return $names
+}
+
+proc mean_arrival {inst} {
+  set arrivals [lmap name [registers_below $inst] {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    expr {$arrival eq "" ? [continue] : $arrival}
+  }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc insert_delay {inst count} {
+  global block db counter
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    set name clock_delay_[incr counter]
+    set delay [odb::dbInst_create $block [$db findMaster [primary_cell $::env(CLOCK_DELAY_CELL)]] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $output
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    set net $output
+  }
+  $input disconnect
+  $input connect $net
+}
+
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set means [lmap leaf $leaves {list $leaf [mean_arrival $leaf]}]
+set sorted [lsort -real -index 1 $means]
+set target [lindex $sorted [expr {int([llength $sorted] * $::env(CLOCK_BALANCE_QUANTILE))}] 1]
+set added 0
+foreach item $means {
+  lassign $item leaf mean
+  set count [expr {int(round(($target - $mean) / $::env(CLOCK_DELAY_STEP)))}]
+  if {$count > 0} {
+    insert_delay $leaf $count
+    incr added $count
+  }
+}
+puts [format "Core tree: %d leaves from %.1f to %.1f ps, target %.1f ps, %d delay buffers" \
+  [llength $leaves] [lindex $sorted 0 1] [lindex $sorted end 1] $target $added]
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+save_stage 4_1_tree
+# TREE REPORT
+# Arrival at every register and macro clock pin with derates off, by clock and corner
+proc report_tree {file} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set domains {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      dict lappend domains "([llength $clocks] clocks)" [list 0 0 [get_full_name $pin]]
+      continue
+    }
+    dict lappend domains [get_name [lindex $clocks 0]] \
+      [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_full_name $pin]]
+  }
+  set channel [open $file w]
+  puts $channel [format "%-10s %6s  %8s %8s %8s %6s  %8s %8s %8s %6s" clock sinks \
+    "slow min" mean max skew "fast min" mean max skew]
+  foreach name [lsort [dict keys $domains]] {
+    set rows [dict get $domains $name]
+    set slow [lsort -real -index 0 $rows]
+    set fast [lsort -real -index 1 $rows]
+    set slow_mean [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 0}]] / [llength $rows]}]
+    set fast_mean [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 1}]] / [llength $rows]}]
+    set slow_min [lindex $slow 0 0]
+    set slow_max [lindex $slow end 0]
+    set fast_min [lindex $fast 0 1]
+    set fast_max [lindex $fast end 1]
+    puts $channel [format "%-10s %6d  %8.1f %8.1f %8.1f %6.1f  %8.1f %8.1f %8.1f %6.1f" $name [llength $rows] \
+      $slow_min $slow_mean $slow_max [expr {$slow_max - $slow_min}] \
+      $fast_min $fast_mean $fast_max [expr {$fast_max - $fast_min}]]
+    puts $channel "  earliest [lindex $slow 0 2], latest [lindex $slow end 2]"
+  }
+  close $channel
+}
+report_tree $::env(REPORTS)/4_1_tree.txt
+puts [exec cat $::env(REPORTS)/4_1_tree.txt]
 
 # PORT BUDGETS FROM THE BUILT TREE
 # at_mean_arrival gives reference pins only once the tree exists, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
+# Gate copies share their enable nets, which repair_design buffers before timing repair.
 detailed_placement
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+
+# The first hold pass stops with the waveform port's input paths still 30 ps short at FF. A second
+# pass on the legalized placement closes them with about 300 more buffers.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
@@ -84,5 +372,10 @@ report_wns >> $report
 report_worst_slack -min >> $report
 report_checks -path_delay max -group_path_count 20 -format end >> $report
 report_checks -path_delay min -group_path_count 20 -format end >> $report
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 1 -format end >> $report
+  report_checks -path_delay min -scenes $scene -group_path_count 1 -format end >> $report
+}
+report_tree $::env(REPORTS)/4_cts_tree.txt
 
 save_stage 4_cts

@@ -33,9 +33,33 @@ CLOCK_LAYERS    ?= M4-M7
 
 # CLOCK TREE
 HOLD_MARGIN     ?= 10
+# Gates are split so that each copy drives at most this many sinks within this span (um).
+CLOCK_GATE_SINKS       ?= 40
+CLOCK_GATE_SPAN        ?= 50
+CLOCK_GATE_SIZE        ?= ICGx4_ASAP7_75t_L
+# Lane and ring trees
+CLOCK_CLUSTER_SIZE     ?= 30
+CLOCK_CLUSTER_DIAMETER ?= 40
+# Core tree: leaves, then branch levels as sinks, span (um) and cell
+CLOCK_LEAF_SINKS       ?= 20
+CLOCK_LEAF_SPAN        ?= 30
+CLOCK_BRANCH_LEVELS    ?= 12 60 BUFx12 8 150 BUFx16f 6 400 BUFx16f
+CLOCK_REPEATER_DISTANCE ?= 100
+CLOCK_DELAY_CELL       ?= BUFx4
+CLOCK_DELAY_STEP       ?= 25
+CLOCK_BALANCE_QUANTILE ?= 0.99
 
 # SCAN
 CLOCK_PORTS     ?= core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 ring_clk
 TEST_CLOCK      ?= core_clk
 SCAN_CHAINS     ?= 8
 LOCKUP_CELL     ?= DLLx1_ASAP7_75t_L
+
+# ROUTING
+ROUTE_ADJUST_M2    ?= 0.4
+ROUTE_ADJUST_M3    ?= 0.3
+ROUTE_ADJUST_UPPER ?= 0.2
+ROUTE_ITERATIONS   ?= 64
+# Each threshold voltage has its own implant, so the gaps beside its cells take fillers of the same one.
+FILL_CELLS         ?= $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                      DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
