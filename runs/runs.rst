@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, in order. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty, ideal clocks before the tree. Overflow and DRC counts come only from routed runs, and none has been routed yet.
+Every run that decided something, in order. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty, ideal clocks before the tree. Overflow and DRC counts come only from routed runs. Hold is the worst hold slack in ps at either corner.
 
 .. list-table::
    :header-rows: 1
@@ -76,5 +76,26 @@ Every run that decided something, in order. Timing is at the slow corner (SS, 0.
      - not run
      - 46,736 design (57%)
      - r03-placed-timing.rst
+
+   * - first global route, stock tree
+     - ``c63260d``
+     - global route, repair (stopped)
+     - -131
+     - -8.77
+     - -226
+     - none
+     - not run
+     - 
+     - r05-first-route.rst
+   * - own clock tree
+     - ``219707c``
+     - clock tree, repair
+     - -34.3
+     - -0.127
+     - +10
+     - not run
+     - not run
+     - 59.7% with the tree and hold buffers
+     - r06-clock-tree.rst
 
 Report excerpts of the placements are in ``place-first-rtl.txt`` and ``place-repair.txt``, with their pictures. ``place.png`` is the picture of the latest placement.
