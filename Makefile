@@ -209,9 +209,12 @@ early: $(RESULTS)/3_place.odb
 
 ci-place: place early check-floorplan
 
-picture: $(RESULTS)/3_place.odb
-	$(OPENROAD) -log $(LOGS)/picture.log flow/write_boxes.tcl
-	klayout -zz -rd boxes_file=$(RESULTS)/3_place.boxes -rd png_file=$(REPORTS)/3_place.png -rd width=800 -rd height=640 -r flow/picture.py
+PICTURE_STAGE ?= 6_final
+
+picture: $(RESULTS)/$(PICTURE_STAGE).odb
+	STAGE=$(PICTURE_STAGE) $(OPENROAD) -log $(LOGS)/picture.log flow/write_boxes.tcl
+	klayout -zz -rd boxes_file=$(RESULTS)/$(PICTURE_STAGE).boxes -rd png_file=$(REPORTS)/$(PICTURE_STAGE).png \
+	  -rd width=800 -rd height=640 -r flow/picture.py
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/stamps
