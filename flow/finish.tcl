@@ -8,6 +8,19 @@ set_propagated_clock [all_clocks]
 
 # FINAL DATABASE
 global_connect
+
+# NET NAMES
+# The clock tree names each buffer and its output net alike. Verilog and SPEF keep cells and nets in one
+# name space, so such a net takes a suffix here; the wires stay as routed.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that share a cell's name"
 save_stage 6_final
 write_def $::env(RESULTS)/6_final.def
 set physical {}
