@@ -2,9 +2,11 @@
 
 Buttress-CRSIC is the time-domain reference-signal interference canceller of an LTE handset modem. It takes four antenna streams from the transceiver-interface PHY on four recovered-clock 8b/10b lanes, deskews them into one 1.0625 GHz core clock, subtracts the regenerated cell-specific reference signals of up to five interfering pilot streams (four in this block), and hands the cleaned 128-bit sample stream to the demodulator FFT. It is one flat ASAP7 block, `crsic`, with nine SRAM macros: four sample buffers, four waveform buffers and one tap store.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/layout.png)
 
-The block is **not signed off**: it has been taken through placement only, and no check beyond the function checks and the early constraint checks has been run. The cell count is far above the plan's 51,000 at every value of `STREAMS`. The block keeps `STREAMS` = 4, because the plan's nine SRAMs, its floorplan and the four-stream workload need it; most of the cells are in the four regenerators (two complex multipliers, a phase multiplier and two sine tables each, about 25,000 cells).
+The block is **not signed off**. It has been routed to GDS and run whole through `signoff` (run 7, `runs/r07-routed-signoff.rst`): SIGNOFF FAIL, with rtl and crossings failed and slack and electrical open; every open item is in `signoff/pending`.
+
+**RTL freeze**: the RTL is frozen as of `876c9a0` (unchanged since): 118,328 cells after synthesis, cell area 16,923.4 um2 at the floorplan, macro area 28,651.9 um2, core 321.03 x 255.96 um, die 325.35 x 260.28 um (1.25:1), utilization 55.85% at the floorplan. From now on an RTL change needs a reason from a report, a review or a failing test. The cell count is far above the plan's 51,000 at every value of `STREAMS`. The block keeps `STREAMS` = 4, because the plan's nine SRAMs, its floorplan and the four-stream workload need it; most of the cells are in the four regenerators (two complex multipliers, a phase multiplier and two sine tables each, about 25,000 cells).
 
 ## Targets and measured results
 
