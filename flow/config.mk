@@ -33,6 +33,8 @@ CLOCK_LAYERS    ?= M4-M7
 
 # CLOCK TREE
 HOLD_MARGIN     ?= 10
+# Shift-mode hold is repaired once, at the tree, on placement estimates (ps).
+SHIFT_HOLD_MARGIN ?= 30
 # Gates are split so that each copy drives at most this many sinks within this span (um).
 CLOCK_GATE_SINKS       ?= 40
 CLOCK_GATE_SPAN        ?= 50
@@ -60,6 +62,10 @@ ROUTE_ADJUST_M2    ?= 0.4
 ROUTE_ADJUST_M3    ?= 0.3
 ROUTE_ADJUST_UPPER ?= 0.2
 ROUTE_ITERATIONS   ?= 64
+# Registers fed by scan links longer than this span (um, half perimeter) take this hold uncertainty (ps),
+# in place of the constraints' 8, for the repair at global route.
+SCAN_LINK_SPAN        ?= 20
+SCAN_LINK_UNCERTAINTY ?= 40
 # Each threshold voltage has its own implant, so the gaps beside its cells take fillers of the same one.
 FILL_CELLS         ?= $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                       DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

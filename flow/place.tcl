@@ -2,6 +2,31 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/scan.tcl
 load_stage $::env(RESULTS)/2_floorplan.odb $::env(SDC)
 
+# PORT BUFFERS
+# Every input port meets a buffer first, so that its driver sees one known pin. Synthesis left the lane
+# data inputs straight on the receivers' registers. Clock ports get their buffer with the tree.
+set block [ord::get_db_block]
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $::env(CLOCK_PORTS)} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered || [llength [$net getITerms]] == 0} continue
+  set box [$bterm getBBox]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell [primary_cell BUFx2] \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+    -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+  incr added
+}
+puts "Port buffers: $added added"
+
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) {*}$::env(PLACE_OPTIONS)
 save_stage 3_1_global
@@ -11,8 +36,12 @@ scan_stitch
 save_stage 3_2_scan
 
 # ELECTRICAL REPAIR
+# scan_mode is held by case analysis in both modes, so electrical repair would leave its net as synthesis
+# built it: one small inverter for some 180 loads across the die. It is freed for this step only.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 
 # TIMING REPAIR

@@ -23,6 +23,36 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_conges
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -max_passes 10
+
+# LONG SCAN LINKS
+# Most scan links join neighbours a few microns apart; about a hundred run further, up to 220 um where a
+# chain crosses from one stream's region to the next. After the repair with the common margin, such
+# links missed hold by up to 27 ps in sign-off's timing of the routed block, whose extracted wires and
+# derated clock branches the global-route estimate does not match. The registers they feed take a larger
+# hold uncertainty for this repair only. A link's length is taken from its source register or latch to
+# the scan input, through any buffers on it.
+set block [ord::get_db_block]
+set span [expr {$::env(SCAN_LINK_SPAN) * [$block getDefUnits]}]
+set link_clocks {}
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+  # The link's source is found back through the hold buffers already on it.
+  set driver [[$si getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] eq "NULL"} break
+    set driver [[$input getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$si getAvgXY] found x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) > $span} {
+    lappend link_clocks [string map {\\ {}} [$inst getName]]/CLK
+  }
+}
+puts "Long scan links: [llength $link_clocks] registers fed over more than $::env(SCAN_LINK_SPAN) um take $::env(SCAN_LINK_UNCERTAINTY) ps of hold uncertainty"
+set_clock_uncertainty -hold $::env(SCAN_LINK_UNCERTAINTY) [get_pins $link_clocks]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement

@@ -245,6 +245,29 @@ proc scan_stitch {} {
       set at [expr {max(1, min([llength $members] - 1, [nearest $members $cx $cy]))}]
       set members [linsert $members $at {*}$records]
     }
+    # A synchronizer's first stage must feed its second stage and no other cell but a flop's scan input,
+    # so it may not stand where the chain changes domain and takes a lockup latch. Such a stage changes
+    # places with the nearest flop before it in its own run that is not a first stage.
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+      set inst [lindex $members $index 0]
+      if {![dict exists $first_stages [$inst getName]]} continue
+      set domain [clock_domain $inst]
+      if {[clock_domain [lindex $members [expr {$index + 1}] 0]] eq $domain} continue
+      for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+        set candidate [lindex $members $other 0]
+        if {[clock_domain $candidate] ne $domain} {
+          error "scan: the run of $domain ends on first stages only"
+        }
+        if {![dict exists $first_stages [$candidate getName]]} break
+      }
+      if {$other < 0} {
+        error "scan: chain $chain starts on a run of first stages"
+      }
+      set swap [lindex $members $other]
+      lset members $other [lindex $members $index]
+      lset members $index $swap
+    }
+
     # A chain must not end on a synchronizer's first stage
     set last [expr {[llength $members] - 1}]
     for {set index $last} {$index > 0} {incr index -1} {

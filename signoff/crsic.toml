@@ -36,8 +36,8 @@ model = ["rtl/crsic_sram_64x256_model.sv"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_lane*.u_elastic_buffer.write_gray", "gen_lane*.u_elastic_buffer.write_count[3]"]
-to = ["gen_lane*.u_elastic_buffer.u_write_pointer_sync.stage1"]
+from = ["gen_lane*.u_elastic_buffer.write_gray*_reg", "gen_lane*.u_elastic_buffer.write_count[3]_reg"]
+to = ["gen_lane*.u_elastic_buffer.u_write_pointer_sync.stage1*_reg"]
 reason = "elastic buffer write pointer in Gray code; synthesis merges its top bit with the binary count's, which is the same bit"
 
 [[crossing]]
@@ -47,22 +47,22 @@ reason = "elastic buffer entries, read only behind the synchronized write pointe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request_toggle"]
+from = ["u_ring_node.request_toggle_reg"]
 reason = "request toggle of the ring to core handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+from = ["u_ring_node.request_write_reg", "u_ring_node.request_address*_reg", "u_ring_node.request_data*_reg"]
 reason = "request fields held by the ring node until the core has answered"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.response_toggle"]
+from = ["u_regs.response_toggle_reg"]
 reason = "response toggle of the core to ring handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.response_status", "u_regs.response_data"]
+from = ["u_regs.response_status*_reg", "u_regs.response_data*_reg"]
 reason = "response fields held by the register file until the next request"
 
 [[crossing]]
