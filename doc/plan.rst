@@ -283,7 +283,7 @@ Modes
 
 - ``func`` times all six clocks.
 - ``shift`` holds ``scan_mode`` and ``scan_en`` at 1. ``crsic_clock_mux`` then drives each lane and ring root from ``core_clk``, which is timed at 10 ns. Clock gates (ICGx1) take ``scan_en`` on their test enable, and every reset synchronizer output is forced inactive by ``scan_mode``.
-- Scan is inserted by the flow in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced by flop count. A chain stays in one domain or has a lockup latch at each change, and no chain ends on the first stage of a synchronizer.
+- Scan is inserted by the flow in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced by flop count. A chain stays in one domain or has a lockup latch at each change, and neither a chain nor a domain run ends on the first stage of a synchronizer, so that no first stage drives a lockup latch or a port.
 
 Unit boundaries
 ---------------
@@ -534,4 +534,15 @@ These figures come from one run of ``flow/clock.tcl`` on the placed database of 
 - Setup was -29.6 ps at placement with ideal clocks. Fourteen endpoints stay short at SS, nine of them ``smp_data`` output registers and two in a regenerator's cross products.
 - One more BUFx4 on the leaves of the ``smp_data`` registers, as useful skew, took setup at SS to -24.2 ps and TNS to -77.3 ps. It also put those registers 35 ps after the mean arrival, past the 30 ps port window, so the flow does not use it.
 - Hold repair adds 12,704 buffers (1.9% of the cell area) in two passes. The second pass closes the waveform port's input paths at FF, whose registers sit 23 ps after the mean arrival there.
-- Routing, extraction and sign-off have not been run on this tree, and the shift mode was not timed.
+- These figures are from the tree's first run. The routed runs are in the table of runs.
+
+Repair and closure steps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs in functional mode at placement, after the tree and at global route. Sign-off of the first routed block (run 7 in the table of runs) showed four faults that functional repair alone leaves, and the flow now covers each of them.
+
+- Port buffers. Every input port except the clocks meets a buffer (BUFx2) at its pin before global placement, since sign-off asks for one at every digital port and synthesis left the lane data on the receivers' registers. The placement stage adds 125.
+- ``scan_mode``. Both modes hold ``scan_mode`` by case analysis, so electrical repair took its net for a constant and left one small inverter driving about 180 loads (1.09 ns of slew at SS). The placement stage frees it for ``repair_design`` only.
+- Shift-mode hold. In ``shift`` each lane and ring root is muxed to ``core_clk``, so their registers are clocked a lane or ring tree after the core registers, while every port is timed at the mean ``core_clk`` arrival. The lane data missed hold there by up to 229 ps and the ring reset missed removal at its synchronizer by up to 290 ps. After the tree, a second session reads the ``shift`` constraints alone and repairs hold with a 30 ps margin (``flow/shift_hold.tcl``, report ``4_shift_hold.txt``). In ``func`` these inputs are timed against their own clock pins (lane data) or a 10 ns clock (ring), with nanoseconds of setup slack.
+- Long scan links. Registers whose scan input is fed over more than 20 um (about a hundred, where a chain crosses between stream regions) take a 40 ps hold uncertainty, in place of 8, for the hold repair at global route. With the common margin such links missed hold by up to 27 ps in the routed block.
+- Scan order. A synchronizer's first stage may feed only its second stage and scan inputs. The stitch therefore keeps first stages away from every domain change, where the next cell is a lockup latch, and from the chain's end.

@@ -22,6 +22,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL ties scan_out low and uses scan_en only on clock gates"
 
+# REGISTERS THAT SYNTHESIS CHANGES
+# Their fan-out is compared by sign-off's random runs instead of a proof.
+[[retimed]]
+registers = ["gen_lane*.u_lane_rx.offset"]
+reason = "Yosys takes the comma offset for a state machine and recodes it one-hot over its ten reachable values (fsm_recode in the synthesis log); codes 10 to 15 are not reachable from reset"
+
+[[retimed]]
+registers = ["gen_stream*.u_regenerator.held_length", "gen_stream*.u_regenerator.held_prefix"]
+reason = "the held lengths load 2192 or 2208 and 144 or 160 only, so synthesis replaces their constant bits (length 7 and 11, prefix 7 at one) by ties"
+
+[[retimed]]
+registers = ["u_regs.hit_global"]
+reason = "synthesis moves the address-space term of this flop's input into a synchronous clear and names the flop after the decode it registers (global_listed)"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
