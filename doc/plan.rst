@@ -534,7 +534,7 @@ These figures come from one run of ``flow/clock.tcl`` on the placed database of 
 - Setup was -29.6 ps at placement with ideal clocks. Fourteen endpoints stay short at SS, nine of them ``smp_data`` output registers and two in a regenerator's cross products.
 - One more BUFx4 on the leaves of the ``smp_data`` registers, as useful skew, took setup at SS to -24.2 ps and TNS to -77.3 ps. It also put those registers 35 ps after the mean arrival, past the 30 ps port window, so the flow does not use it.
 - Hold repair adds 12,704 buffers (1.9% of the cell area) in two passes. The second pass closes the waveform port's input paths at FF, whose registers sit 23 ps after the mean arrival there.
-- These figures are from the tree's first run. The routed runs are in the table of runs.
+- These figures are from the tree's first run. In run 8 (flow of ``d505f4c``, the same settings on the placement with port buffers) the tree gave ``core_clk`` 385.3 to 433.7 ps at SS (skew 48.5) and 228.5 to 283.6 ps at FF (skew 55.2), the latest sink being an SRAM output register of the capture unit behind two nested gates; its record breaks that path down. The routed runs are in the table of runs.
 
 Repair and closure steps
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -97,5 +97,25 @@ Every run that decided something, in order. Timing is at the slow corner (SS, 0.
      - not run
      - 59.7% with the tree and hold buffers
      - r06-clock-tree.rst
+   * - routed block, sign-off run 2
+     - ``86ef79f``, ``e9e364b``
+     - GDS, whole sign-off run
+     - -60.7
+     - -0.62
+     - -290 (shift removal)
+     - none
+     - 0
+     - 20,194 cells, 59.8%
+     - r07-routed-signoff.rst
+   * - closure steps, sign-off run 3
+     - ``6c1a025``
+     - GDS, whole sign-off run
+     - -31.5
+     - -0.058
+     - -171 (shift)
+     - none
+     - 0
+     - 20,239 cells, 59.9%
+     - r08-closure-steps.rst
 
 Report excerpts of the placements are in ``place-first-rtl.txt`` and ``place-repair.txt``, with their pictures. ``place.png`` is the picture of the latest placement.
