@@ -25,7 +25,7 @@ export PLACE_DENSITY PLACE_OPTIONS ROUTING_LAYERS CLOCK_LAYERS SCAN_CHAINS LOCKU
 export SHIFT_HOLD_MARGIN SCAN_LINK_SPAN SCAN_LINK_UNCERTAINTY
 export CLOCK_VT CLOCK_GATE_SINKS CLOCK_GATE_SPAN CLOCK_GATE_SIZE CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN
 export CLOCK_BRANCH_LEVELS CLOCK_REPEATER_DISTANCE CLOCK_DELAY_CELL CLOCK_DELAY_STEP CLOCK_BALANCE_QUANTILE
-export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ROUTE_ITERATIONS MAX_WIRE_LENGTH FILL_CELLS ECO_HOLD_MARGIN ECO_SLEW_MARGIN
+export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ROUTE_ITERATIONS MAX_WIRE_LENGTH FILL_CELLS ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SKEW_MARGIN CLOCK_INSERTION_LIMIT ECO_REPEATER_SPAN ECO_REPEATER_CELL
 
 STAMP    := flow/stamp.sh
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -34,17 +34,19 @@ YOSYS    := yosys -q -l
 FLOOR_TCL := flow/setup.tcl flow/platform.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_TCL := flow/setup.tcl flow/platform.tcl flow/place.tcl flow/scan.tcl
 CTS_TCL   := flow/setup.tcl flow/platform.tcl flow/clock.tcl flow/scan.tcl flow/scan_order.tcl flow/shift_hold.tcl
-ROUTE_TCL := flow/setup.tcl flow/platform.tcl flow/route.tcl
+GRT_TCL   := flow/setup.tcl flow/platform.tcl flow/grt.tcl
+DROUTE_TCL := flow/setup.tcl flow/platform.tcl flow/droute.tcl
 ECO_TCL   := flow/setup.tcl flow/platform.tcl flow/eco.tcl
 FINISH_TCL := flow/setup.tcl flow/platform.tcl flow/finish.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco finish handoff check-floorplan check-floorplan-bad early ci-place picture clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco finish handoff check-floorplan check-floorplan-bad early ci-place picture clean-flow FORCE
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
 eco: $(RESULTS)/5_3_eco.odb
 finish: $(RESULTS)/6_final.gds
@@ -88,17 +90,25 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/clock.tcl
 	$(OPENROAD) -log $(LOGS)/4_shift_hold.log flow/shift_hold.tcl
 
-# ROUTING
-$(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
-	@$(STAMP) $@ "$(NUM_CORES) $(HOLD_MARGIN) $(SCAN_LINK_SPAN) $(SCAN_LINK_UNCERTAINTY) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_ADJUST_UPPER) $(ROUTE_ITERATIONS) $(MAX_WIRE_LENGTH) $(FILL_CELLS)" \
-	  $< $(ROUTE_TCL) $(SDC_FUNC)
+# GLOBAL ROUTE, REPAIR AND FILL
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ "$(NUM_CORES) $(HOLD_MARGIN) $(SCAN_LINK_SPAN) $(SCAN_LINK_UNCERTAINTY) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_ADJUST_UPPER) $(MAX_WIRE_LENGTH) $(FILL_CELLS)" \
+	  $< $(GRT_TCL) $(SDC_FUNC)
 
-$(RESULTS)/5_2_route.odb: $(STAMPS)/route
-	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/grt.tcl
+
+# DETAILED ROUTE
+# A stage of its own, so that a run stopped in detailed routing starts again from the global-route database.
+$(STAMPS)/droute: $(RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ "$(NUM_CORES) $(ROUTE_ITERATIONS)" $< $(DROUTE_TCL)
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/droute
+	$(OPENROAD) -log $(LOGS)/5_2_route.log flow/droute.tcl
 
 # ECO ON THE ROUTED DATABASE
 $(STAMPS)/eco: $(RESULTS)/5_2_route.odb FORCE
-	@$(STAMP) $@ "$(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(MAX_WIRE_LENGTH) $(ROUTE_ITERATIONS) $(FILL_CELLS)" $< $(ECO_TCL) $(SDC_FUNC)
+	@$(STAMP) $@ "$(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SKEW_MARGIN) $(CLOCK_INSERTION_LIMIT) $(ECO_REPEATER_SPAN) $(ECO_REPEATER_CELL) $(CLOCK_DELAY_CELL) $(CLOCK_DELAY_STEP) $(MAX_WIRE_LENGTH) $(ROUTE_ITERATIONS) $(FILL_CELLS)" $< $(ECO_TCL) $(SDC_FUNC)
 
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
 	$(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl

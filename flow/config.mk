@@ -79,3 +79,11 @@ FILL_CELLS         ?= $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7
 # Margins over the extracted routed block, for the small differences from sign-off's own extraction (ps)
 ECO_HOLD_MARGIN    ?= 5
 ECO_SLEW_MARGIN    ?= 10
+# A leaf made later for a setup miss keeps this much setup slack on the paths its registers launch, and
+# its worst miss is mended to this slack where the room allows (ps).
+ECO_SKEW_MARGIN    ?= 5
+# The specification's limit on insertion delay at SS (ps), which the ECO keeps the latest sinks under
+CLOCK_INSERTION_LIMIT ?= 350
+# A setup miss whose last net is longer than this span (um) gets a repeater of this cell half way
+ECO_REPEATER_SPAN  ?= 60
+ECO_REPEATER_CELL  ?= BUFx12f_ASAP7_75t_SL

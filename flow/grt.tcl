@@ -83,9 +83,3 @@ report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_design_area >> $report
 puts [exec head -12 $report]
 save_stage 5_1_grt
-
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS)/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -droute_end_iter $::env(ROUTE_ITERATIONS)
-check_antennas -report_file $::env(REPORTS)/5_2_antenna.rpt
-save_stage 5_2_route
