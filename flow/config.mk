@@ -86,4 +86,8 @@ ECO_SKEW_MARGIN    ?= 5
 CLOCK_INSERTION_LIMIT ?= 350
 # A setup miss whose last net is longer than this span (um) gets a repeater of this cell half way
 ECO_REPEATER_SPAN  ?= 60
+# A cell on a hold path takes a slower flavor only with this much setup slack at its output (ps)
+ECO_HOLD_SETUP_ROOM ?= 25
+# Repairs that add cells and route them again (0: flavor swaps only)
+ECO_NEW_CELLS      ?= 0
 ECO_REPEATER_CELL  ?= BUFx12f_ASAP7_75t_SL

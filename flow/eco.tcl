@@ -170,6 +170,94 @@ swap_registers $::env(ECO_SKEW_MARGIN)
 # routed parasitics are read again.
 read_spef $::env(RESULTS)/5_3_eco_before.spef
 
+# SLEW BY FLAVOR
+# The driver of a pin over the slew limit takes the SLVT flavor, if its output keeps the hold margin.
+proc slew_by_flavor {margin} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] $driver
+    }
+  }
+  set swapped 0
+  dict for {name driver} $drivers {
+    set inst [$driver getInst]
+    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> cell]} continue
+    set slack [get_property [pin_of $driver] slack_min]
+    if {$slack ne "" && $slack < $margin + 5} continue
+    replace_cell [string map {\\ {}} $name] ${cell}_ASAP7_75t_SL
+    incr swapped
+  }
+  puts "ECO slew: $swapped of [dict size $drivers] drivers of pins over the limit swapped to SLVT"
+}
+
+# HOLD BY FLAVOR
+# Along each path short of the hold margin, the cell nearest the endpoint that has the setup room takes
+# the next slower flavor (SLVT to LVT, LVT to RVT). Clock cells are left alone.
+proc hold_by_flavor {margin room rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+      set pins {}
+      foreach point [get_property $end points] {
+        lappend pins [get_full_name [get_property $point pin]]
+      }
+      lappend paths [list [get_property $end slack] $pins]
+    }
+    if {[llength $paths] == 0} break
+    set swapped 0
+    set chosen {}
+    foreach item $paths {
+      lassign $item slack pins
+      foreach name [lreverse [lrange $pins 1 end]] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL" || [get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {[dict exists $chosen [$inst getName]] || [regexp {^(clock_|eco_skew_)} [$inst getName]] ||
+            [string match ICG* [[$inst getMaster] getName]]} continue
+        if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> cell flavor]} continue
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < $room} continue
+        replace_cell [string map {\\ {}} [$inst getName]] ${cell}_ASAP7_75t_[dict get {SL L L R} $flavor]
+        dict set chosen [$inst getName] 1
+        incr swapped
+        break
+      }
+    }
+    puts "ECO hold: round $round, [llength $paths] endpoints below $margin ps, $swapped cells to a slower flavor"
+    read_spef $::env(RESULTS)/5_3_eco_before.spef
+    if {$swapped == 0} break
+  }
+}
+
+slew_by_flavor $::env(ECO_HOLD_MARGIN)
+read_spef $::env(RESULTS)/5_3_eco_before.spef
+hold_by_flavor $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_ROOM) 4
+report_stage $report "after the flavor swaps"
+
+# NEW CELLS
+# Repairs that add cells need the router. On run 9 the detailed route of the ECO took up the whole block
+# again (track assignment for every net, 1.35 million violations at 40% of the first pass, 46.7 GB), so
+# they are off until incremental routing of a routed block works here.
+if {!$::env(ECO_NEW_CELLS)} {
+  extract 5_3_eco
+  report_stage $report "after the ECO"
+  puts [exec grep -A3 "^==\\|^tns\\|^wns\\|^worst" $report]
+  save_stage 5_3_eco
+  exit
+}
+
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)

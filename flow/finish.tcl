@@ -7,6 +7,13 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # FINAL DATABASE
+# The shift-mode hold buffers are don't-touch so that the later repairs keep them, and global_connect
+# skips such cells, which left the 442 of run 9 without supply connections. Repair is over here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 
 # NET NAMES
