@@ -3,7 +3,7 @@ Buttress-CRSIC integration
 
 ``crsic`` is a flat hard block of 325.35 x 260.28 um in ASAP7, placed once per downlink component carrier (three times in the modem). It takes four 8b/10b lanes from the transceiver-interface PHY on the west edge, loads pilot waveforms from the shared transform engine on the north edge, talks to the register ring on the south edge and hands the cleaned 128-bit sample stream to the demodulator FFT on the east edge. The core runs at 1.0625 GHz. This note gives what chip integration needs to place, route, time and test the block from its hand-off views alone.
 
-The block is not signed off. Every figure below comes from the routed database of run 8 (flow of ``6c1a025``), which is also the database the views were written from, and each is marked as run 8's. Figures that rest on the typical-only SRAM views are estimates and are marked so. The open items are listed at the end.
+The block is not signed off. Every figure below comes from the routed database of run 9 (flow of ``4169432``), which is also the database the views were written from, and each is marked as run 9's. The few figures that the reports of run 9 do not give are kept from run 8 (flow of ``6c1a025``) and marked "(run 8, not measured on run 9)". Figures that rest on the typical-only SRAM views are estimates and are marked so. The open items are listed at the end.
 
 Views
 -----
@@ -32,11 +32,11 @@ Views
 
 The read-back opens the GDS in KLayout (one top cell, extent equal to the abstract's size, only the two SRAM cells empty), reads the abstract with each model into OpenROAD and links a harness to the functional SS model, and times each SDC with the netlist and SPEF in OpenSTA. It fails on any message from these reads and on a missing view, and ``make handoff-readback-bad`` shows it failing on a cut model, a missing SDC and a changed budget.
 
-The constraints of the repository (``constraints/func.sdc`` and ``constraints/shift.sdc``) place the port budgets at the mean clock arrival of the block's registers, through a helper of the sign-off tool. The hand-off SDC files move each budget to the clock port by the clock arrival of the reference register at that corner, late arrival for ``-max`` and early for ``-min``, so they need no script and hold plain numbers. Because the tree's delay differs between corners, each mode has one file per corner. The read-back times each file with ``crsic.v`` and ``crsic.spef`` at its own corner and compares the setup and hold slack of every port with the slack that the original constraints give on the database: in run 8, all 288 ports agreed within 0.1 ps in all four files.
+The constraints of the repository (``constraints/func.sdc`` and ``constraints/shift.sdc``) place the port budgets at the mean clock arrival of the block's registers, through a helper of the sign-off tool. The hand-off SDC files move each budget to the clock port by the clock arrival of the reference register at that corner, late arrival for ``-max`` and early for ``-min``, so they need no script and hold plain numbers. Because the tree's delay differs between corners, each mode has one file per corner. The read-back times each file with ``crsic.v`` and ``crsic.spef`` at its own corner and compares the setup and hold slack of every port with the slack that the original constraints give on the database: in run 9, all 288 ports agreed within 0.1 ps in all four files.
 
 Each timing model is written in a session that loads only its own corner, and from the constraints without ``set_driving_cell``, because the model writer would add the clock port's driver into every arc. The models carry no OCV derate and no uncertainty, and the chip applies its own. Their supply pins are Liberty ``pg_pin`` entries (``VDD`` at the corner's voltage, ``VSS``). The clock-to-output arcs are the late ones only, so the FF model gives hold at its outputs with the FF late delay, not the early one. Timed with propagated clocks, the models include the block's own clock insertion in every arc. With ideal clocks OpenSTA takes the model's clock tree latency out of its arcs.
 
-The SS model was compared with the block's own timing on six ports (``build/flow/reports/handoff/handoff_arcs.txt``, run 8). The model is slower than the block without derates by 2 to 12 ps on the setup arcs and 13 to 59 ps on the clock-to-output arcs. The largest gap is on ``smp_data`` and ``wave_ready``, whose output inverters drive long wires to the pins. The likely cause is that the model adds the 10 fF at the driver, where the block sees it behind the wire, but we have not traced it further. The model was optimistic on none of the six.
+The SS model was compared with the block's own timing on six ports (``build/flow/reports/handoff/handoff_arcs.txt``, run 9). The model is slower than the block without derates by 2.2 to 12.7 ps on the setup arcs and by 53.4 and 59.0 ps on the clock-to-output arcs of ``wave_ready`` and ``smp_data``. In run 8 the output inverters of these two drove long wires to the pins, and the likely cause of the gap is that the model adds the 10 fF at the driver, where the block sees it behind the wire. We have not traced it further on either run. The model is optimistic on one of the six. On ``ring_out_data[0]`` its clock-to-output delay is 15.1 ps shorter than the block's own without derates, which has not been traced either.
 
 .. list-table::
    :header-rows: 1
@@ -50,44 +50,44 @@ The SS model was compared with the block's own timing on six ports (``build/flow
    * - ``wave_data[0]``
      - ``core_clk``
      - setup
-     - -143.5
-     - -120.6
-     - -145.8
+     - -67.9
+     - -48.6
+     - -70.1
    * - ``lane_data0[0]``
      - ``lane_clk0``
      - setup
-     - 313.8
-     - 334.1
-     - 303.3
+     - -13.7
+     - -8.9
+     - -23.0
    * - ``ring_in_data[0]``
      - ``ring_clk``
      - setup
-     - 235.1
-     - 255.9
-     - 223.5
+     - -95.2
+     - -92.2
+     - -107.9
    * - ``smp_data[0]``
      - ``core_clk``
      - clock-to-output
-     - 583.5
-     - 550.5
-     - 524.3
+     - 512.0
+     - 475.8
+     - 453.1
    * - ``wave_ready``
      - ``core_clk``
      - clock-to-output
-     - 587.1
-     - 560.5
-     - 533.8
+     - 548.9
+     - 520.3
+     - 495.5
    * - ``ring_out_data[0]``
      - ``ring_clk``
      - clock-to-output
-     - 443.1
-     - 451.2
-     - 429.7
+     - 438.0
+     - 475.8
+     - 453.1
 
 Pins
 ----
 
-Signal pins sit on the die edge, 0.2 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the north and south edges. Positions are pin centres in um from the lower left corner of the die (run 8 abstract). Pins of a group are at a 1 um pitch unless stated.
+Signal pins sit on the die edge, 0.2 um deep and 0.024 um wide, on M4 on the west and east edges and on M5 on the north and south edges. Positions are pin centres in um from the lower left corner of the die (run 9 abstract). Pins of a group are at a 1 um pitch unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,7 @@ The abstract obstructs M1 to M7 over the whole block, so the chip routes over it
 Clocks
 ------
 
-``core_clk`` enters at the middle of the south edge and each lane clock at its lane's group on the west edge. The figures are the latest and earliest arrival of the rising edge at any register or SRAM clock pin, from the clock port, with the constraints' 5% OCV (``make clock-report``, run 8).
+``core_clk`` enters at the middle of the south edge and each lane clock at its lane's group on the west edge. The figures are the latest and earliest arrival of the rising edge at any register or SRAM clock pin, from the clock port, with the constraints' 5% OCV (``make clock-report``, run 9).
 
 .. list-table::
    :header-rows: 1
@@ -162,55 +162,55 @@ Clocks
      - Target
    * - ``core_clk``
      - 941.176 ps
-     - 325.4 to 401.6
-     - 76.2
-     - 215.4 to 259.1
-     - 43.7
+     - 269.1 to 338.2
+     - 69.1
+     - 187.6 to 217.0
+     - 29.5
      - 350 ps insertion, 80 ps skew
    * - ``lane_clk0``
      - 8.0128 ns
-     - 181.5 to 201.6
-     - 20.1
-     - 101.6 to 113.9
-     - 12.4
+     - 178.5 to 193.7
+     - 15.2
+     - 99.7 to 110.0
+     - 10.3
      - 350 ps, 80 ps
    * - ``lane_clk1``
      - 8.0128 ns
-     - 167.4 to 188.9
-     - 21.5
-     - 93.1 to 106.9
-     - 13.9
+     - 167.7 to 184.2
+     - 16.5
+     - 93.2 to 104.9
+     - 11.7
      - 350 ps, 80 ps
    * - ``lane_clk2``
      - 8.0128 ns
-     - 164.4 to 186.6
-     - 22.2
-     - 91.5 to 105.6
-     - 14.1
+     - 165.0 to 183.5
+     - 18.5
+     - 91.9 to 105.1
+     - 13.2
      - 350 ps, 80 ps
    * - ``lane_clk3``
      - 8.0128 ns
-     - 179.5 to 198.0
-     - 18.4
-     - 99.9 to 110.6
-     - 10.8
+     - 179.2 to 194.8
+     - 15.5
+     - 99.4 to 110.6
+     - 11.2
      - 350 ps, 80 ps
    * - ``ring_clk``
      - 10 ns
-     - 240.7 to 251.6
-     - 10.9
-     - 138.1 to 149.7
-     - 11.6
+     - 242.7 to 256.0
+     - 13.2
+     - 139.0 to 152.6
+     - 13.6
      - 80 ps skew
 
-- ``core_clk`` misses the 350 ps insertion target at SS by 51.6 ps (run 8). The neighbours that expect to meet the block at 350 ps see its registers up to 51.6 ps late at SS, which the hand-off SDC and the models already contain.
-- The lane clocks serve the PHY's hold window. The PHY holds each symbol 0.9 ns after the recovered edge at the pin, and the receiver's registers capture it at most 201.6 ps after that edge at SS (run 8). The hold slack at the lane data pins is 1058.1 ps at SS and 962.7 ps at FF (run 8, functional mode).
-- The clocks are asynchronous to each other. Every crossing is a Gray pointer or a qualified word under ``set_max_delay 800 -ignore_clock_latency``, and no two trees are balanced against each other. In run 8 every Gray pointer bus met its limits of 800 ps a bit and 250 ps of spread: worst path 108.6 ps and worst spread 21.9 ps at SS, 54.9 ps and 10.3 ps at FF (``gray_ss.txt``, ``gray_ff.txt``).
+- ``core_clk`` meets the 350 ps insertion target at SS, with its latest register at 338.2 ps, 11.8 ps inside the target, and 69.1 ps of skew (run 9). At FF the latest register is at 217.0 ps. The hand-off SDC and the models contain the block's own insertion at each corner.
+- The lane clocks serve the PHY's hold window. The PHY holds each symbol 0.9 ns after the recovered edge at the pin, and the receiver's registers capture it at most 194.8 ps after that edge at SS and 110.6 ps at FF (run 9). These are the latest arrivals over the four lane clock rows of the table, both at ``lane_clk3``. The hold slack at the lane data pins is 790.2 ps at SS and 825.0 ps at FF (run 9, functional mode).
+- The clocks are asynchronous to each other. Every crossing is a Gray pointer or a qualified word under ``set_max_delay 800 -ignore_clock_latency``, and no two trees are balanced against each other. In run 9 every Gray pointer bus met its limits of 800 ps a bit and 250 ps of spread: worst path 207.0 ps and worst spread 22.3 ps at SS, 99.2 ps and 10.9 ps at FF (``gray_ss.txt``, ``gray_ff.txt``).
 
 Port budgets
 ------------
 
-The block assumes the budgets below outside each port, taken from the specification and set against the mean clock arrival of its own registers. The SDC columns give the same budget against the clock port, as in the hand-off SDC files of run 8. The last columns are the worst port slack that the block leaves inside the budget, with the original constraints (run 8).
+The block assumes the budgets below outside each port, taken from the specification and set against the mean clock arrival of its own registers. The SDC columns give the same budget against the clock port, as in the hand-off SDC files of run 9. The last columns are the worst port slack that the block leaves inside the budget, with the original constraints (run 9).
 
 .. list-table::
    :header-rows: 1
@@ -227,61 +227,61 @@ The block assumes the budgets below outside each port, taken from the specificat
      - valid 3.2 ns after the edge at the pin, held 0.9 ns
      - 3200 / 900
      - 3200 / 900
-     - 4207.6 / 4418.3
-     - 1058.1 / 962.7
+     - 4547.5 / 4576.1
+     - 790.2 / 825.0
    * - ``wave_valid``, ``wave_data``, ``wave_stream``, ``wave_last`` in
      - ``core_clk``
      - 470 ps input delay
-     - 843.5 / 322.1
-     - 707.1 / 205.7
-     - 10.7 / 212.3
-     - 87.8 / 20.9
+     - 774.7 / 261.9
+     - 672.3 / 174.7
+     - 32.6 / 225.2
+     - 68.2 / 24.5
    * - ``wave_ready`` out
      - ``core_clk``
      - 470 ps output delay
-     - 96.5 / -322.1
-     - 232.9 / -205.7
-     - 255.9 / 345.2
-     - 129.5 / 72.1
+     - 165.3 / -261.9
+     - 267.7 / -174.7
+     - 227.4 / 331.8
+     - 162.1 / 86.1
    * - ``smp_valid``, ``smp_data``, ``smp_frame`` out
      - ``core_clk``
      - 425 ps output delay
-     - 51.5 / -322.1
-     - 187.9 / -205.7
-     - 150.9 / 312.1
-     - 104.7 / 46.1
+     - 120.3 / -261.9
+     - 222.7 / -174.7
+     - 152.2 / 314.6
+     - 94.8 / 44.7
    * - ``ring_in_valid``, ``ring_in_data`` in
      - ``ring_clk``
      - 4.0 ns input delay
-     - 4246.1 / 209.9
-     - 4142.0 / 121.8
-     - 5198.0 / 5461.8
-     - 293.8 / 130.8
+     - 4247.4 / 211.3
+     - 4143.5 / 123.2
+     - 5518.9 / 5602.8
+     - 25.4 / 5.9
    * - ``ring_out_valid``, ``ring_out_data`` out
      - ``ring_clk``
      - 4.0 ns output delay
-     - 3753.9 / -209.9
-     - 3858.0 / -121.8
-     - 5482.1 / 5572.4
-     - 122.9 / 66.1
+     - 3752.6 / -211.3
+     - 3856.5 / -123.2
+     - 5471.7 / 5559.6
+     - 133.0 / 72.6
    * - ``scan_in`` in (functional mode)
      - ``core_clk``
      - 376.5 ps input delay
-     - 750.0 / 322.1
-     - 613.6 / 205.7
-     - 264.0 / 356.4
-     - -8.8 / -7.1
+     - 681.2 / 261.9
+     - 578.8 / 174.7
+     - 244.3 / 355.8
+     - 15.8 / 6.6
    * - ``scan_out`` out (functional mode)
      - ``core_clk``
      - 376.5 ps output delay
-     - 3.0 / -322.1
-     - 139.4 / -205.7
-     - 273.0 / 343.7
-     - 147.0 / 92.9
+     - 71.8 / -261.9
+     - 174.2 / -174.7
+     - 232.4 / 342.4
+     - 154.7 / 92.7
 
 - Every input port is timed with a BUFx4 (RVT) driving it, and every output with a 10 fF load.
 - The min budgets are 0 against the mean register arrival, so an input may change right at the clock edge as the block's registers see it, and an output holds until that edge.
-- In ``shift`` every port except ``core_clk``, ``scan_mode`` and ``scan_en`` has 4.0 ns either way against ``core_clk`` at 10 ns. Against the clock port this is 4394.3 / 343.4 ps for inputs and 3605.7 / -343.4 ps for outputs at SS, and 4257.4 / 223.3 and 3742.6 / -223.3 ps at FF (run 8).
+- In ``shift`` every port except ``core_clk``, ``scan_mode`` and ``scan_en`` has 4.0 ns either way against ``core_clk`` at 10 ns. Against the clock port this is 4302.2 / 261.9 ps for inputs and 3697.8 / -261.9 ps for outputs at SS, and 4200.7 / 173.9 and 3799.3 / -173.9 ps at FF (run 9).
 - The reset ports are asynchronous. They are bounded by ``set_max_delay 800 -ignore_clock_latency`` to their synchronizers and have no hold relation.
 
 Resets
@@ -310,7 +310,7 @@ The PHY holds ``lane_rst_nN`` low while its recovery of lane N is unlocked.
 Scan
 ----
 
-The flow inserts eight chains from ``scan_in[i]`` to ``scan_out[i]``, balanced by flop count. The figures are from ``make scan-check`` on the run 8 netlist, which shifted zeros, ones and a random pattern through every chain at 100 MHz with no mismatch.
+The flow inserts eight chains from ``scan_in[i]`` to ``scan_out[i]``, balanced by flop count. The figures are from ``make scan-check`` on the run 9 netlist, which shifted zeros, ones and a random pattern through every chain at 100 MHz with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +332,7 @@ The flow inserts eight chains from ``scan_in[i]`` to ``scan_out[i]``, balanced b
 - ``scan_mode`` = 1 drives every lane and ring clock root from ``core_clk`` through its clock mux and holds every reset synchronizer output inactive. All 17,688 scan flops are then clocked by ``core_clk``, and a chain that changes domain does so through a lockup latch (10 in all).
 - ``scan_en`` = 1 shifts and holds every clock gate open. ``scan_en`` = 0 with ``scan_mode`` = 1 captures.
 - Shift runs at 100 MHz on ``core_clk``, with the port budgets of ``crsic_shift.sdc``. Both pins are static in functional use and must be tied to 0 there.
-- In run 8, shift mode misses hold by up to 170.8 ps at SS on 36 paths from the register file's answer registers to the ring node (see the open items).
+- In run 9, shift mode misses hold by 3.7 ps at SS on one path and by 2.2 ps at FF on 5 endpoints, with the same worst paths as functional mode (see the open items).
 
 Power
 -----
@@ -361,19 +361,19 @@ The IR analysis models the chip grid above the block as horizontal straps of eac
      - Figure
      - Source
    * - Power in the workload run, TT 0.7 V
-     - 85.2 mW: clock 18.2, sequential 14.2, combinational 12.8, SRAMs 40.0 (estimate); 1.5 mW of it is leakage
-     - sign-off power check, run 8
+     - 89.4 mW (estimate). The split is run 8's, of 85.2 mW in all (run 8, not measured on run 9): clock 18.2, sequential 14.2, combinational 12.8, SRAMs 40.0 (estimate), and 1.5 mW of the total is leakage.
+     - sign-off power check, run 9 (total), run 8 (split)
    * - SRAM power in the IR analysis
      - Liberty power of the workload run, plus 2 mW for each 2048x39 and 3 mW for the tap store (estimate)
      - sign-off configuration
    * - IR drop, ``VDD``
-     - 16.4 mV, 2.34% of 0.70 V (estimate)
+     - 16.4 mV, 2.34% of 0.70 V (estimate, run 8, not measured on run 9)
      - sign-off IR check, run 8
    * - IR drop, ``VSS``
-     - 15.3 mV, 2.18% (estimate)
+     - 15.3 mV, 2.18% (estimate, run 8, not measured on run 9)
      - sign-off IR check, run 8
 
-The 3% limit of the specification is for this block alone. The drop of the chip grid down to the feed points adds to it, so the chip's share must be budgeted on top.
+The sign-off power and IR checks of run 9 passed, but their output gives only the total power, so the split and the drops above are run 8's. The 3% limit of the specification is for this block alone. The drop of the chip grid down to the feed points adds to it, so the chip's share must be budgeted on top.
 
 Open items and estimates
 ------------------------
@@ -381,16 +381,17 @@ Open items and estimates
 Figures that rest on the typical-only SRAM views are estimates. The SRAM Liberty views exist only at the typical corner, so sign-off derates their arcs by 10% at every corner.
 
 - Every timing path into or out of an SRAM inside the block, and so the block's internal slack figures near the macros. No port arc passes through an SRAM, since every SRAM output is registered first and no port reaches a macro directly.
-- The SRAMs' 40.0 mW of the workload power, the total of 85.2 mW, and the IR drop of both rails (run 8).
+- The total workload power of 89.4 mW (run 9), and the SRAMs' share of 40.0 mW and the IR drop of both rails (run 8, not measured on run 9).
 
-Misses of run 8 (``signoff/pending``):
+Setup passes in ``func`` at SS, with a worst slack of +6.1 ps (run 9).
 
-- Setup in ``func`` at SS: -31.5 ps on 5 endpoints, 0.058 ns in all, the ``smp_data`` registers at the east edge. No ECO stage has been run on the routed database.
-- Hold in ``func``: -8.8 ps at SS, -7.5 ps at TT and -7.1 ps at FF, on ``scan_in[6]`` and scan inputs in the streams. ``scan_in[6]`` has no port buffer, because the chains are stitched after the port buffers go in.
-- Hold in ``shift``: -170.8 ps on 36 to 56 endpoints, from the register file's answer registers to the ring node's, a qualified crossing timed in shift mode only. The read-back's own OpenSTA session on ``crsic.v``, ``crsic.spef`` and ``crsic_shift.sdc`` gives a worst shift-mode hold slack of +12.5 ps at SS on the same database, so the miss was not reproduced there. The difference has not been traced.
-- Slew: 39 pins over 320 ps at SS and 18 at FF, worst 383 ps at the lane reset synchronizers behind lane 0's reset port.
-- Port buffers: ``scan_in[6]`` meets a scan flop with no buffer between.
-- Clock report: ``core_clk`` insertion up to 401.6 ps at SS with derates (target 350 ps) and 76.2 ps of skew. The lanes and ``ring_clk`` pass at both corners.
-- Utilization 59.89% in the final database against 56%, from the hold buffers, shift-mode hold buffers and clock delay cells added after the floorplan.
+Misses of run 9 (``signoff/pending``):
 
-What was run for this note: ``make handoff`` on the run 8 database, with the read-back of every view. The views have not yet been placed in a chip, routed to or merged with SRAM layout.
+- Hold in ``func``: -3.7 ps at SS and -0.15 ps at TT, on one endpoint, from ``gen_stream[1].u_regenerator.sample_held[0]_reg`` to the scan input ``u_deskew.gen_lane[3].sample_word[20]_reg/SI``. At FF -2.2 ps on 4 endpoints, the worst at the write data ``wd_in[35]`` of sample buffer 0, which is an estimate because the path ends at an SRAM (run 9).
+- Hold in ``shift``: the same -3.7, -0.15 and -2.2 ps on the same worst paths, with 5 endpoints at FF (run 9). The read-back's own OpenSTA session on ``crsic.v``, ``crsic.spef`` and the shift SDC files gives a worst shift-mode hold slack of +11.3 ps at SS and -1.4 ps at FF, the latter at the ``lane_data0[1]`` port, so it does not reproduce the sign-off paths. The difference has not been traced.
+- Slew: 45 pins over 320 ps at SS, 20 at TT and 23 at FF in both modes, worst 359.7 ps at SS and 378.2 ps at FF, on the test-enable (SE) pins of two clock gate copies, ``_213873__copy2`` and ``_213896__copy2`` (run 9).
+- LVS item ``gds/wires``: 10 M2 wires or vias of the database are missing from the GDS (run 9). They are short M2 segments that KLayout's DEF reader joins. The hand-off ``crsic.gds`` is a copy of that GDS and lacks them too.
+- Routing and DRC: sign-off's routing check finds about 8,500 corner-spacing and 37,467 minimum-area misses and the layout deck 51,739 V1.M2.EN.2 markers (run 9), although the router ended at 0 violations and run 8 passed both checks. The cause was not traced, so the routed wires of ``crsic.gds`` must not be taken as clean.
+- Utilization 58.84% in the final database against 56% + 2 (own floorplan check, run 9).
+
+What was run for this note: ``make handoff`` on the final database of run 9 (flow of ``4169432``), with the read-back of every view. The views have not been placed in a chip, routed to or merged with SRAM layout.

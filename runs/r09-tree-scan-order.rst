@@ -78,7 +78,9 @@ Flow figures
    * - global route
      - no overflow. Setup -48.90 ps before repair and -25.58 ps after (15 endpoints, worst ``smp_data[53]_reg``); 217 buffers for the wire limit and slew; 420 long scan links at 40 ps, 1,041 hold buffers. At the end of the stage: WNS -26.55 ps, TNS -0.136 ns, worst hold +0.25 ps (run 8: -37.72 ps, -0.294 ns, -1.20 ps).
    * - detailed route
-     - violations after iterations 0 to 2: 26,994, 2,740 and 1,450 (run 8: 27,130, 2,826 and 1,486); about 43 GB of memory on 8 threads. The later iterations were still running when this record landed.
+     - The first attempt (violations 26,994, 2,740 and 1,450 after iterations 0 to 2) died with its session in iteration 3. Detailed route is now a stage of its own and was run again from the saved global-route database (flow of ``0dccaa5``, 8 threads): 27,242, 2,782, 1,397, 29, 2, 2 and 0 violations after iterations 0 to 6, 1 h 55 min after 11 min of pin access, peak 43.1 GB. No antenna violations.
+   * - ECO
+     - Flow of ``4169432``, flavor swaps only (see below). Flow's own extraction, SS: setup -8.14 ps and 0.021 ns TNS before, +6.14 ps after; hold -4.19 ps before and after; 80 pins over the slew limit before, 45 after.
 
 With ``scan_en`` free in the shift session, the chains were also checked on the tree: ``scripts/scan_shift.sh`` on ``4_cts.odb`` (net names made distinct from cell names as the final stage does) passed with 8 chains of 2,211 flops and 10 lockup latches, and sign-off's ``crossings`` (9 of 9) and ``equiv`` (6 of 6) passed on the same database.
 
@@ -87,15 +89,82 @@ The wire limit did not close the sample stream: ``smp_data[53]_reg`` is still th
 Memory
 ------
 
-Detailed routing grows from about 7 GB before its first iteration to 34 GB six minutes into it and peaks near 46 GB (run 8, 8 threads). An ECO trial of ``flow/eco.tcl`` on run 8's routed database with 4 threads reached 43 GB during its detailed route and was stopped, so the size does not follow the thread count. The cause was not found, and a sign-off run cannot go beside a detailed route on this machine.
+Detailed routing grows from 4.3 GB after track assignment to 15.5 GB three minutes into the first iteration, 30.8 GB at eight minutes and about 39 GB for the rest of the run, with a peak of 43.1 GB (restarted run, 8 threads). It does not follow the thread count (an ECO trial on run 8 with 4 threads reached 43 GB as well). The routed block holds 359,997 instances, of which about 219,000 are fillers and decaps placed before routing, and the power grid's M1 to M2 vias give 5.36 million V1 shapes. Whether either drives the size was not tested, since every trial costs a detailed route. A sign-off run cannot go beside a detailed route on this machine.
 
-ECO trial on run 8
+ECO on the routed block
+-----------------------
+
+The ECO stage as first written (``0dccaa5``) trimmed late clock leaves, swapped setup-miss registers to SLVT, then added cells (electrical repair 135 buffers, 76 hold buffers, no skew or repeater cells needed) and routed the 385 changed nets again. The router did not keep the other nets: it assigned tracks for every net again (555,598 vertical wires, as in the first detailed route) and stood at 1,348,530 violations and 46.7 GB at 40% of its first iteration, so it was stopped. The routed database holds the guides of every net from global route, which is the likely reason it took the whole block for routing, but this was not confirmed.
+
+The stage now changes cell flavors only, which keeps every wire (``4169432``), and the steps that add cells are off (``ECO_NEW_CELLS = 0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result on run 9 (flow's extraction, SS)
+   * - delay cells of leaves later than 345 ps to SLVT
+     - no leaf over 345 ps on the routed block (at global route 149 leaves, up to 351.5 ps)
+   * - registers at setup misses below 5 ps to SLVT
+     - 22 of 22; setup -8.14 ps to +6.14 ps, TNS 0
+   * - drivers of pins over the slew limit to SLVT
+     - 12 of 13; 80 pins over the limit to 45, all but a few of them the test enables (``SE``) of clock gate copies at up to 359.7 ps
+   * - on hold paths below 5 ps, the cell nearest the endpoint with 25 ps of setup room to a slower flavor
+     - 7 cells in two rounds, 78 endpoints left; hold stays at -4.19 ps (SRAM write data of sample buffer 0, scan inputs in the deskew unit)
+
+The hold and slew misses that are left need cells, and so a working incremental route.
+
+Supply connections
 ------------------
 
-``flow/eco.tcl`` on run 8's routed database (4 threads): the flow's extraction read setup WNS -31.50 ps, TNS -57.65 ps and worst hold -5.58 ps, the same as sign-off's setup figure for that database, with 39 slew violations. Electrical repair found 66 slew violations and inserted 116 buffers, setup repair by sizing resized 3 cells (-31.50 to -28.80 ps), and hold repair inserted 153 buffers; 822 cells changed and 1,430 nets were to be routed again. Pin access alone took 26 minutes, and the trial was stopped in the detailed route for its memory.
+The 442 shift-mode hold buffers are marked don't-touch so that later repairs keep them, and ``global_connect`` skips don't-touch cells: all 442 had no supply connection in the routed database. The final stage now clears the mark before it connects the supplies (``4169432``).
+
+Sign-off
+--------
+
+``signoff run signoff/crsic.toml --record`` on run 9's final database (flow of ``4169432``; the build folder was made by the flows of ``76f9d8d`` to global route, ``0dccaa5`` for the detailed route and ``4169432`` for the ECO and final stages, and the stages' inputs are otherwise the same). It took 92 minutes and gave ``SIGNOFF FAIL``: 23 checks passed, and routing, drc, lvs, slack and electrical failed. ``runs/signoff.csv`` is from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 8
+     - Run 9
+   * - setup, ``func``, SS
+     - -31.5 ps, 5 endpoints
+     - met (+6.1 ps in the hand-off read-back)
+   * - hold, ``func``, SS / TT / FF
+     - -8.8 / -7.5 / -7.1 ps
+     - -3.7 / -0.15 / -2.2 ps (1, 1 and 4 endpoints)
+   * - hold, ``shift``
+     - -170.8 ps
+     - -3.7 / -0.15 / -2.2 ps, the same paths
+   * - slew
+     - 39 pins, worst 383 ps
+     - 45 pins at SS, worst 359.7 ps (test enables of clock gate copies)
+   * - port buffers
+     - ``scan_in[6]`` without one
+     - met
+   * - ``core_clk`` insertion and skew at SS (``make clock-report``)
+     - 325.4 to 401.6 ps, 76.2 ps
+     - 269.1 to 338.2 ps, 69.1 ps (met); FF 187.6 to 217.0 ps
+   * - utilization (``make check-floorplan-final``)
+     - 59.89%
+     - 58.84% (bound 58%)
+   * - routing and drc
+     - passed
+     - failed: 8,506 corner-spacing and 37,467 minimum-area misses in the routing check, 51,739 V1.M2.EN.2 in the deck
+   * - lvs
+     - passed
+     - 10 M2 wires or vias of the database missing from the GDS
+
+Sign-off's routing check finds tens of thousands of misses where the detailed route's own count ended at 0, and run 8 passed it. Run 9 is the first run whose detailed route ran in a session of its own from the saved global-route database, and the first with the ECO's flavor swaps. Which of the two, or something else, left these wires was not traced before this record landed. KLayout's DEF reader warned 11 times that it joined M2 paths with short end segments (``6_gds.log``), and those are the 10 pieces missing from the GDS.
+
+The own checks on the final database passed except the utilization: scan shift (8 chains of 2,211 flops), the four-state reset simulation, the Gray report (worst path 207.0 ps and worst spread 22.3 ps at SS, both lane 2; 99.2 ps and 10.9 ps at FF), the clock report, and the bad-input cases of each. ``make handoff`` built and read back every view (``READBACK VIEWS ... PASS`` for all four models, 288 ports, 0 port slacks different from the original constraints).
 
 Not run
 -------
 
-- The ECO stage on run 9's routed database, the final stage, sign-off and the own checks on the final database were not run before this record landed.
-- No whole sign-off run was made of run 9, so ``signoff/pending`` still lists run 8's failures.
+- No ``make signoff`` on a clean checkout. The figures come from the build folder of run 9, rebuilt stage by stage as described above.
+- The routing and drc misses were not traced, and no run was made with the detailed route back in the global-route session.
+- The ECO steps that add cells are off, so the hold and slew misses that need cells are left.

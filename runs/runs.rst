@@ -119,13 +119,23 @@ Every run that decided something, in order. Timing is at the slow corner (SS, 0.
      - r08-closure-steps.rst
    * - tree without nested gates, scan order by leaf
      - ``76f9d8d``
-     - detailed route (running when recorded)
-     - -26.6 at global route
+     - global route
+     - -26.6
      - -0.136
      - +0.25
      - none
-     - 1,450 after iteration 2
+     - 
      - 4,122 hold buffers in all (run 8: 15,482)
+     - r09-tree-scan-order.rst
+   * - run 9 routed, ECO by cell flavor, whole sign-off
+     - ``0dccaa5``, ``4169432``
+     - GDS, sign-off (SIGNOFF FAIL)
+     - +6.1
+     - 0
+     - -3.7
+     - none
+     - 0 in the router; sign-off: 45,973 routing misses
+     - 58.84%
      - r09-tree-scan-order.rst
 
 Report excerpts of the placements are in ``place-first-rtl.txt`` and ``place-repair.txt``, with their pictures. ``place.png`` is the picture of the latest placement.
