@@ -36,7 +36,7 @@ PLACE_TCL := flow/setup.tcl flow/platform.tcl flow/place.tcl flow/scan.tcl
 CTS_TCL   := flow/setup.tcl flow/platform.tcl flow/clock.tcl flow/scan.tcl flow/scan_order.tcl flow/shift_hold.tcl
 GRT_TCL   := flow/setup.tcl flow/platform.tcl flow/grt.tcl
 DROUTE_TCL := flow/setup.tcl flow/platform.tcl flow/droute.tcl
-ECO_TCL   := flow/setup.tcl flow/platform.tcl flow/eco.tcl
+ECO_TCL   := flow/setup.tcl flow/platform.tcl flow/eco_procs.tcl flow/eco.tcl flow/eco_apply.tcl
 FINISH_TCL := flow/setup.tcl flow/platform.tcl flow/finish.tcl
 
 .DELETE_ON_ERROR:
@@ -112,6 +112,7 @@ $(STAMPS)/eco: $(RESULTS)/5_2_route.odb FORCE
 
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
 	$(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(LOGS)/5_3_eco_apply.log flow/eco_apply.tcl
 
 # FINAL DATABASE, PARASITICS AND GDS
 $(STAMPS)/finish: $(RESULTS)/5_3_eco.odb FORCE
