@@ -5,6 +5,8 @@ Buttress-CRSIC integration
 
 The block is not signed off. Every figure below comes from the routed database of run 9 (flow of ``4169432``), which is also the database the views were written from, and each is marked as run 9's. The few figures that the reports of run 9 do not give are kept from run 8 (flow of ``6c1a025``) and marked "(run 8, not measured on run 9)". Figures that rest on the typical-only SRAM views are estimates and are marked so. The open items are listed at the end.
 
+The hand-off views were written again from the final database of run 10 (flow of ``da2a6c6``). That database holds run 9's cells and wires, with the detailed router's small patches for minimum area and via enclosure, which run 9's ECO stage had lost. Sign-off, the clock, Gray and scan reports and the read-back give run 9's figures on it, and its routing check, layout deck and GDS wires now pass.
+
 Views
 -----
 
@@ -390,8 +392,6 @@ Misses of run 9 (``signoff/pending``):
 - Hold in ``func``: -3.7 ps at SS and -0.15 ps at TT, on one endpoint, from ``gen_stream[1].u_regenerator.sample_held[0]_reg`` to the scan input ``u_deskew.gen_lane[3].sample_word[20]_reg/SI``. At FF -2.2 ps on 4 endpoints, the worst at the write data ``wd_in[35]`` of sample buffer 0, which is an estimate because the path ends at an SRAM (run 9).
 - Hold in ``shift``: the same -3.7, -0.15 and -2.2 ps on the same worst paths, with 5 endpoints at FF (run 9). The read-back's own OpenSTA session on ``crsic.v``, ``crsic.spef`` and the shift SDC files gives a worst shift-mode hold slack of +11.3 ps at SS and -1.4 ps at FF, the latter at the ``lane_data0[1]`` port, so it does not reproduce the sign-off paths. The difference has not been traced.
 - Slew: 45 pins over 320 ps at SS, 20 at TT and 23 at FF in both modes, worst 359.7 ps at SS and 378.2 ps at FF, on the test-enable (SE) pins of two clock gate copies, ``_213873__copy2`` and ``_213896__copy2`` (run 9).
-- LVS item ``gds/wires``: 10 M2 wires or vias of the database are missing from the GDS (run 9). They are short M2 segments that KLayout's DEF reader joins. The hand-off ``crsic.gds`` is a copy of that GDS and lacks them too.
-- Routing and DRC: sign-off's routing check finds about 8,500 corner-spacing and 37,467 minimum-area misses and the layout deck 51,739 V1.M2.EN.2 markers (run 9), although the router ended at 0 violations and run 8 passed both checks. The cause was not traced, so the routed wires of ``crsic.gds`` must not be taken as clean.
 - Utilization 58.84% in the final database against 56% + 2 (own floorplan check, run 9).
 
-What was run for this note: ``make handoff`` on the final database of run 9 (flow of ``4169432``), with the read-back of every view. The views have not been placed in a chip, routed to or merged with SRAM layout.
+What was run for this note: ``make handoff`` on the final databases of run 9 (flow of ``4169432``) and run 10 (flow of ``da2a6c6``), with the read-back of every view. The views have not been placed in a chip, routed to or merged with SRAM layout.

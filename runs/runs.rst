@@ -137,5 +137,15 @@ Every run that decided something, in order. Timing is at the slow corner (SS, 0.
      - 0 in the router; sign-off: 45,973 routing misses
      - 58.84%
      - r09-tree-scan-order.rst
+   * - run 10, run 9's routed block through the two-session ECO
+     - ``da2a6c6``
+     - GDS, sign-off (SIGNOFF FAIL)
+     - +6.1
+     - 0
+     - -3.7
+     - none
+     - 0 in the router and in sign-off's routing check and deck
+     - 58.84%
+     - r10-eco-patches.rst
 
 Report excerpts of the placements are in ``place-first-rtl.txt`` and ``place-repair.txt``, with their pictures. ``place.png`` is the picture of the latest placement.

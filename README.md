@@ -4,9 +4,9 @@ Buttress-CRSIC is the time-domain reference-signal interference canceller of an 
 
 ![Routed layout](runs/layout.png)
 
-The block is **not signed off**. Run 9 (`runs/r09-tree-scan-order.rst`) took the flow to GDS and ran `signoff` whole on its final database (flow of `4169432`): SIGNOFF FAIL with 23 checks passed. Setup, the `core_clk` insertion and skew targets, the shift-mode hold on the core-to-ring paths and the port buffers, all missed in run 8, are now met. Hold misses by up to 3.7 ps on a few paths, 45 pins exceed the slew limit (test enables of clock gate copies), utilization is 58.84% against the 58% bound, and sign-off's routing, drc and lvs checks fail on the routed wires (tens of thousands of corner-spacing and minimum-area misses, and 10 short M2 pieces missing from the GDS) although the router ended at 0 violations and run 8 passed these checks. That last class was not traced. Every miss is in `signoff/pending` with its cause as far as it is known.
+The block is **not signed off**. Run 10 (`runs/r10-eco-patches.rst`) took run 9's routed block through the ECO and final stages of `da2a6c6` and ran `signoff` whole on its final database: SIGNOFF FAIL with 23 checks passed. Setup, the `core_clk` insertion and skew targets, the shift-mode hold on the core-to-ring paths, the port buffers, and now sign-off's routing check, the layout deck and the GDS wires pass. Hold misses by up to 3.7 ps on a few paths, 45 pins exceed the slew limit (test enables of clock gate copies), and utilization is 58.84% against the 58% bound. Every open miss is in `signoff/pending` with its cause. Routing, drc and lvs still read FAIL in run 10, only because the pending list of that run held rows for run 9's misses, which no longer occur. Those rows are now gone.
 
-Run 9's build folder was made stage by stage: the flow of `76f9d8d` to global route, `0dccaa5` for the detailed route (now a stage of its own, after the first attempt died with its session), and `4169432` for the ECO and final stages. No `make signoff` on a clean checkout has been run, and there is no release.
+The build folder behind these figures was made stage by stage: the flow of `76f9d8d` to global route, `0dccaa5` for the detailed route, and `da2a6c6` for the ECO and final stages. Its stage inputs are otherwise those of `da2a6c6`. A `make signoff` on a clean checkout of `da2a6c6` was started in the same session and had not finished when this README was written. There is no release.
 
 **RTL freeze**: the RTL is frozen as of `876c9a0` and unchanged since. Synthesis gives 118,328 cells and 16,923.4 um2 of cell area (ABC's buffers removed), the macros take 28,651.9 um2, the core is 321.03 x 255.96 um in a die of 325.35 x 260.28 um (1.25:1), and utilization is 55.85% at the floorplan. From now on an RTL change needs a reason from a report, a review or a failing test. The cell count is far above the plan's 51,000 at every value of `STREAMS`. The block keeps `STREAMS` = 4, because the plan's nine SRAMs, its floorplan and the four-stream workload need it; most of the cells are in the four regenerators (two complex multipliers, a phase multiplier and two sine tables each, about 25,000 cells).
 
@@ -14,35 +14,35 @@ Run 9's build folder was made stage by stage: the flow of `76f9d8d` to global ro
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; routing, drc, lvs, slack and electrical fail | run 9, `4169432` |
-| Setup at SS, 941.176 ps, 5% OCV, 3% uncertainty | slack at least 0 | met, +6.1 ps (run 8: -31.5 ps) | run 9 sign-off, `4169432` |
-| Hold in `func` at SS, TT, FF | slack at least 0 | -3.7, -0.15, -2.2 ps (1, 1 and 4 endpoints) | run 9 sign-off, `4169432` |
-| Hold in `shift` | slack at least 0 | -3.7, -0.15, -2.2 ps, the same paths (run 8: -170.8 ps) | run 9 sign-off, `4169432` |
-| Slew | at most 320 ps | 45 pins over at SS, worst 359.7 ps (test enables of clock gate copies) | run 9 sign-off, `4169432` |
-| Port buffers | one at every digital port | met | run 9 sign-off, `4169432` |
-| Clock-domain crossings | every crossing listed and proved by structure | all 9 entries pass | run 9 sign-off, `4169432` |
-| Equivalence, RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 items (30 of 54,290 points rest on random runs) | run 9 sign-off, `4169432` |
-| Bench runs on RTL | all pass | 20 of 20 items | run 9 sign-off, `4169432` |
-| Bench runs on the synthesized and final netlists (gatesim) | all pass from random starts | 24 of 24 | run 9 sign-off, `4169432` |
-| Coverage over all runs | 90% of lines and branches | pass (6 of 6 items); exclusions reasoned in `signoff/coverage.toml` | run 9 sign-off, `4169432` |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 17 of 20 (survivors 3, 97, 103, 106) | run 9 sign-off, `4169432` |
-| Cancel cycles per sample (`sample_cycles`) | at most 34 | 32 | run 9 sign-off, bench `workload`, `4169432` |
-| Update cycles (`update_cycles`) | at most 151,500 | 90,936 | run 9 sign-off, bench `workload`, `4169432` |
-| `core_clk` insertion at each corner, derated | at most 350 ps | 338.2 ps at SS, 217.0 ps at FF | run 9, `make clock-report`, `4169432` |
-| Lane clock insertion | at most 350 ps | 194.8 ps at SS at worst | run 9, `make clock-report`, `4169432` |
-| Skew per domain | at most 80 ps | `core_clk` 69.1 ps at SS, 29.5 at FF; lanes 15.2 to 18.5 ps at SS | run 9, `make clock-report`, `4169432` |
-| Gray pointer buses at the first synchronizer | spread at most 250 ps, each bit at most 800 ps | worst spread 22.3 ps, worst path 207.0 ps at SS; 10.9 and 99.2 ps at FF | run 9, `make gray-report`, `4169432` |
-| Utilization (cells, taps and macros over the core) | 56% | 55.85% at the floorplan, 58.84% in the final database (bound 58%) | run 9, `make check-floorplan-final`, `4169432` |
-| SLVT share | at most 35% of cells | 16.1% (22,736 of 140,842) | run 9, `make check-floorplan-final`, `4169432` |
-| Floorplan and scan targets | pin sides, keep-outs, macro orientation, chains, layers | 111 of 112 (utilization fails) | run 9, `make check-floorplan-final`, `4169432` |
-| Scan shift through every chain | every bit out as shifted in | 8 chains of 2,211 flops, 0 mismatches | run 9, `make scan-check`, `4169432` |
-| Control outputs after reset (four-state) | none unknown | pass on the synthesized and final netlists | run 9, `make reset-check`, `make reset-check-final`, `4169432` |
-| Routing | M1 to M7 only, no violation | router: 0 violations, 733,034 um; sign-off's routing check: 8,506 corner-spacing and 37,467 minimum-area misses | run 9, `0dccaa5` and sign-off, `4169432` |
-| DRC, LVS | clean | drc 2 of 7, lvs 6 of 7 items (see above) | run 9 sign-off, `4169432` |
-| IR drop, each rail | at most 3% | pass (2 of 2) | run 9 sign-off, `4169432` |
-| Power in the workload run | reported | 89.4 mW | run 9 sign-off, `4169432` |
-| Outline | 1.25:1 | 325.35 x 260.28 um die (1.2500) | run 9, `4169432` |
-| Cells after synthesis | about 51,000 | 118,328 at `STREAMS` = 4 (sign-off's size check passes) | run 9 sign-off, `4169432` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; slack and electrical open; routing, drc and lvs fail only on stale pending rows | run 10, `da2a6c6` |
+| Setup at SS, 941.176 ps, 5% OCV, 3% uncertainty | slack at least 0 | met, +6.1 ps (run 8: -31.5 ps) | run 10 sign-off, `da2a6c6` |
+| Hold in `func` at SS, TT, FF | slack at least 0 | -3.7, -0.15, -2.2 ps (1, 1 and 4 endpoints) | run 10 sign-off, `da2a6c6` |
+| Hold in `shift` | slack at least 0 | -3.7, -0.15, -2.2 ps, the same paths (run 8: -170.8 ps) | run 10 sign-off, `da2a6c6` |
+| Slew | at most 320 ps | 45 pins over at SS, worst 359.7 ps (test enables of clock gate copies) | run 10 sign-off, `da2a6c6` |
+| Port buffers | one at every digital port | met | run 10 sign-off, `da2a6c6` |
+| Clock-domain crossings | every crossing listed and proved by structure | all 9 entries pass | run 10 sign-off, `da2a6c6` |
+| Equivalence, RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 items (30 of 54,290 points rest on random runs) | run 10 sign-off, `da2a6c6` |
+| Bench runs on RTL | all pass | 20 of 20 items | run 10 sign-off, `da2a6c6` |
+| Bench runs on the synthesized and final netlists (gatesim) | all pass from random starts | 24 of 24 | run 10 sign-off, `da2a6c6` |
+| Coverage over all runs | 90% of lines and branches | pass (6 of 6 items); exclusions reasoned in `signoff/coverage.toml` | run 10 sign-off, `da2a6c6` |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 17 of 20 (survivors 3, 97, 103, 106) | run 10 sign-off, `da2a6c6` |
+| Cancel cycles per sample (`sample_cycles`) | at most 34 | 32 | run 10 sign-off, bench `workload`, `da2a6c6` |
+| Update cycles (`update_cycles`) | at most 151,500 | 90,936 | run 10 sign-off, bench `workload`, `da2a6c6` |
+| `core_clk` insertion at each corner, derated | at most 350 ps | 338.2 ps at SS, 217.0 ps at FF | run 10, `make clock-report`, `da2a6c6` |
+| Lane clock insertion | at most 350 ps | 194.8 ps at SS at worst | run 10, `make clock-report`, `da2a6c6` |
+| Skew per domain | at most 80 ps | `core_clk` 69.1 ps at SS, 29.5 at FF; lanes 15.2 to 18.5 ps at SS | run 10, `make clock-report`, `da2a6c6` |
+| Gray pointer buses at the first synchronizer | spread at most 250 ps, each bit at most 800 ps | worst spread 22.3 ps, worst path 207.0 ps at SS; 10.9 and 99.2 ps at FF | run 10, `make gray-report`, `da2a6c6` |
+| Utilization (cells, taps and macros over the core) | 56% | 55.85% at the floorplan, 58.84% in the final database (bound 58%) | run 10, `make check-floorplan-final`, `da2a6c6` |
+| SLVT share | at most 35% of cells | 16.1% (22,736 of 140,842) | run 10, `make check-floorplan-final`, `da2a6c6` |
+| Floorplan and scan targets | pin sides, keep-outs, macro orientation, chains, layers | 111 of 112 (utilization fails) | run 10, `make check-floorplan-final`, `da2a6c6` |
+| Scan shift through every chain | every bit out as shifted in | 8 chains of 2,211 flops, 0 mismatches | run 10, `make scan-check`, `da2a6c6` |
+| Control outputs after reset (four-state) | none unknown | pass on the synthesized and final netlists | run 9, `make reset-check`, `4169432`; run 10, `make reset-check-final`, `da2a6c6` |
+| Routing | M1 to M7 only, no violation | router: 0 violations, 733,034 um; sign-off's routing check: no miss (run 9: 45,973) | run 9 route, `0dccaa5`; run 10 sign-off, `da2a6c6` |
+| DRC, LVS | clean | every rule of the deck and every LVS item passes; 0 wires missing from the GDS | run 10 sign-off, `da2a6c6` |
+| IR drop, each rail | at most 3% | pass (2 of 2) | run 10 sign-off, `da2a6c6` |
+| Power in the workload run | reported | 89.4 mW | run 10 sign-off, `da2a6c6` |
+| Outline | 1.25:1 | 325.35 x 260.28 um die (1.2500) | run 10, `make check-floorplan-final`, `da2a6c6` |
+| Cells after synthesis | about 51,000 | 118,328 at `STREAMS` = 4 (sign-off's size check passes) | run 10 sign-off, `da2a6c6` |
 
 The macros have a typical-only Liberty view, which sign-off derates by 10%, so every timing figure on a path into or out of an SRAM is an estimate.
 
@@ -58,7 +58,7 @@ The macros have a typical-only Liberty view, which sign-off derates by 10%, so e
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, mutants and coverage, the bench's failure on bad case folders, the flow through placement with the early sign-off and the floorplan check, and the own checks' failures on bad inputs |
 | `make signoff` | from a clean checkout to GDS and the hand-off views, the whole `signoff` run and every own check, with their failures on bad inputs (hours; about 4 h 30 min on 8 threads) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages; each reruns only when the content of its inputs changes. `grt` is global route with its repairs, `route` the detailed route. `eco` repairs the routed database (threshold voltage of late clock leaves and of registers at setup misses, delay cells ahead of early capture leaves, repeaters on long last nets, sizing, electrical repair, hold buffers) and routes the changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages; each reruns only when the content of its inputs changes. `grt` is global route with its repairs, `route` the detailed route. `eco` repairs the routed database by cell flavor (threshold voltage of late clock leaves, of registers at setup misses, of drivers over the slew limit and of cells on hold misses) and applies the swaps to the routed wires as the router left them; the repairs that add cells and route them again are behind `ECO_NEW_CELLS`, which is off |
 | `make handoff` | the hand-off views in `build/flow/handoff` (GDS, abstract, netlist, SPEF, a Liberty model and a stand-alone SDC per mode and corner, Gray reports), each read back once by the tool that uses it; `doc/integration.rst` describes them |
 | `make scan-check` | shifts zeros, ones and a random pattern through all eight chains of the final netlist |
 | `make reset-check`, `make reset-check-final` | four-state reset simulation (Icarus) of the synthesized or final netlist: no control output unknown after reset |
