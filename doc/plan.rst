@@ -553,7 +553,7 @@ The flow repairs in functional mode at placement, after the tree and at global r
 - Scan inputs. The scan inputs meet no logic until the chains are stitched, so their port buffers go in after the stitch.
 - Tie cells. Synthesis maps each constant to one tie cell, and electrical repair leaves constant nets alone. One TIEHIx1 fed 48 set and data pins of the lane reset synchronizers over the die, at up to 383 ps of slew in run 8. The placement stage gives each load a tie of its own (``repair_tie_fanout``).
 - Shift-mode hold, capture paths. In ``shift`` sign-off holds ``scan_en`` and still checks every D pin, and with the roots muxed these pins carry the capture cycle, so core-to-ring paths missed hold by 170.8 ps in run 8. OpenSTA drops the path through the ring node's answer mux and the clocks behind every gate once ``scan_en`` is held, so the shift-mode session frees ``scan_en`` as the functional sessions do. Its buffers are marked don't-touch, so that the functional repairs after it leave them in place.
-- Long wires. ``repair_design`` at global route buffers every signal wire longer than 100 um. In run 8 one unbuffered 186 um M4 net from the combiner to the sample registers at the east edge cost 81 ps on the worst setup path.
+- Long wires and wide nets. ``repair_design`` at global route buffers every signal wire longer than 100 um, and works to 256 ps of slew against the library's 320 ps, because the estimate fell 12% short on the 92 test enables of one ``scan_en`` branch (run 10). In run 8 one unbuffered 186 um M4 net from the combiner to the sample registers at the east edge cost 81 ps on the worst setup path.
 - Detailed route. Global route (``flow/grt.tcl``, ``5_1_grt.odb``) and detailed route (``flow/droute.tcl``, ``5_2_route.odb``) are stages of their own, so that a detailed route that is stopped starts again from the global-route database.
 - ECO. The stage runs in two sessions. ``flow/eco.tcl`` times the routed database with its own extraction (OpenRCX, the platform's rules) and the functional constraints with ``scan_en`` free, decides the flavor swaps and writes them to a list. Extraction drops the router's patches for minimum area and via enclosure, so this session saves no database. ``flow/eco_apply.tcl`` reads the routed database again, applies the swaps and saves it. The steps from electrical repair on add cells and route them again in the second session, on the first session's parasitics. They are off (``ECO_NEW_CELLS`` = 0), because the detailed route of a trial on run 10 stopped with DRT-1231 at a pin next to the new cells. In order:
 

@@ -67,6 +67,8 @@ ROUTE_ADJUST_UPPER ?= 0.2
 ROUTE_ITERATIONS   ?= 64
 # Longest signal wire without a repeater after global route (um)
 MAX_WIRE_LENGTH    ?= 100
+# Slew limit of the electrical repair at global route (ps), 80% of the library's
+GRT_MAX_TRANSITION ?= 256
 # Registers fed by scan links longer than this span (um, half perimeter) take this hold uncertainty (ps),
 # in place of the constraints' 8, for the repair at global route.
 SCAN_LINK_SPAN        ?= 20

@@ -223,6 +223,27 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_co
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# PIN ACCESS
+# In the trial on run 10 the router stopped (DRT-1231) at the test enable of an untouched register beside
+# the new cells, whose pin had lost its access point while its old wire stayed. Access is computed again
+# here, and every net on a pin left without an access point loses its wires as well.
+pin_access
+set blocked 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$iterm getPrefAccessPoints]] > 0} continue
+    puts "ECO: no access point at [$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr blocked
+  }
+}
+puts "ECO: $blocked pins without an access point"
+
 if {$changed} {
   detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
 }

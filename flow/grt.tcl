@@ -17,7 +17,12 @@ save_stage 5_1_grt_first
 # REPAIR ON ROUTED ESTIMATES
 # Electrical repair leaves a net unbuffered while its slew passes, and in run 8 one such M4 net ran
 # 186 um from the combiner to the sample registers at the east edge, 81 ps of wire on a failing path.
+# The repair works to a slew limit of its own, under the library's 320 ps, to cover the estimate's error
+# on wide nets. In run 10 a BUFx24 drove the test enables of 92 clock gate copies over a 52 um square,
+# which sign-off read at 359.7 ps. On run 9's tree, a slew margin of 20% left such pins at 320 ps in the
+# estimate, a fanout bound of 32 at 378.6 ps, and this limit at 256 ps.
 estimate_parasitics -global_routing
+set_max_transition $::env(GRT_MAX_TRANSITION) [current_design]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 global_route -start_incremental
 detailed_placement

@@ -76,6 +76,37 @@ The detailed route kept the other wires this time. It stood at 478 violations at
 
 That pin is on an untouched register beside the new ``scan_en`` buffers. The remedy is to destroy the wires of such nets and route again, which was not tried here, because the clean run's detailed route needed the memory. ``ECO_NEW_CELLS`` stays at 0.
 
+Test enables at global route
+----------------------------
+
+The 45 slew misses sit on one net. A BUFx24 of the ``scan_en`` tree drives the test enables (``SE``) of 92 clock gate copies over a 52 um square, and sign-off reads 359.7 ps at SS where the library allows 320 ps. Three trials repeated the start of the global-route stage on run 9's tree (``4_cts.odb``, 4 threads) and reported the estimated slew at the 1,550 gate ``SE`` pins after ``repair_design``. Before the repair the worst was 365.0 ps, with 282 pins over 256 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Buffers inserted
+     - Worst ``SE`` slew after (ps)
+     - ``SE`` pins over 256 ps
+   * - as in run 9 and 10
+     - 217 (from run 9's log)
+     - not reported
+     - not reported
+   * - ``-slew_margin 20``
+     - 724, 49 cells resized
+     - 320.0
+     - 92
+   * - ``set_max_fanout 32``
+     - 911
+     - 378.6
+     - 592
+   * - ``set_max_transition 256``
+     - 759, 64 cells resized
+     - 256.0
+     - 0
+
+The slew margin did not reach the load pins of the wide net, and the fanout bound made its branches worse. The flow now repairs to 256 ps at global route (``GRT_MAX_TRANSITION``), a limit of the flow alone, which covers the 12% by which the estimate fell short on this net. The extra 542 buffers add about 0.1 point of utilization. No run has taken this change through detailed routing yet.
+
 Not run
 -------
 

@@ -6,7 +6,9 @@ Buttress-CRSIC is the time-domain reference-signal interference canceller of an 
 
 The block is **not signed off**. Run 10 (`runs/r10-eco-patches.rst`) took run 9's routed block through the ECO and final stages of `da2a6c6` and ran `signoff` whole on its final database: SIGNOFF FAIL with 23 checks passed. Setup, the `core_clk` insertion and skew targets, the shift-mode hold on the core-to-ring paths, the port buffers, and now sign-off's routing check, the layout deck and the GDS wires pass. Hold misses by up to 3.7 ps on a few paths, 45 pins exceed the slew limit (test enables of clock gate copies), and utilization is 58.84% against the 58% bound. Every open miss is in `signoff/pending` with its cause. Routing, drc and lvs still read FAIL in run 10, only because the pending list of that run held rows for run 9's misses, which no longer occur. Those rows are now gone.
 
-The build folder behind these figures was made stage by stage: the flow of `76f9d8d` to global route, `0dccaa5` for the detailed route, and `da2a6c6` for the ECO and final stages. Its stage inputs are otherwise those of `da2a6c6`. A `make signoff` on a clean checkout of `da2a6c6` was started in the same session and had not finished when this README was written. There is no release.
+The build folder behind these figures was made stage by stage: the flow of `76f9d8d` to global route, `0dccaa5` for the detailed route, and `da2a6c6` for the ECO and final stages. Its stage inputs are otherwise those of `da2a6c6`. A `make signoff` on a clean checkout of `da2a6c6` (moved during the run to `241c148`, which changes only documents and the pending list) was under way when this README was written. Up to the final database it matched runs 9 and 10: the same global-route timing report, the same violation counts in every pass of the detailed route, the same 40 flavor swaps in the ECO, and routed and final databases of the same size. Its sign-off had not finished. There is no release.
+
+Two flow changes after `241c148` have not been through a run to GDS. Global route repairs slew to 256 ps, under the library's 320 ps, which brought the test enables of the clock gate copies to 256 ps in the estimate (trial on run 9's tree in `runs/r10-eco-patches.rst`). The ECO's new-cell route, still off, first looks for pins left without an access point.
 
 **RTL freeze**: the RTL is frozen as of `876c9a0` and unchanged since. Synthesis gives 118,328 cells and 16,923.4 um2 of cell area (ABC's buffers removed), the macros take 28,651.9 um2, the core is 321.03 x 255.96 um in a die of 325.35 x 260.28 um (1.25:1), and utilization is 55.85% at the floorplan. From now on an RTL change needs a reason from a report, a review or a failing test. The cell count is far above the plan's 51,000 at every value of `STREAMS`. The block keeps `STREAMS` = 4, because the plan's nine SRAMs, its floorplan and the four-stream workload need it; most of the cells are in the four regenerators (two complex multipliers, a phase multiplier and two sine tables each, about 25,000 cells).
 
