@@ -59,7 +59,7 @@ The macros have a typical-only Liberty view, which sign-off derates by 10%, so e
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, mutants and coverage, the bench's failure on bad case folders, the flow through placement with the early sign-off and the floorplan check, and the own checks' failures on bad inputs |
-| `make signoff` | from a clean checkout to GDS and the hand-off views, the whole `signoff` run and every own check, with their failures on bad inputs (hours; about 4 h 30 min on 8 threads) |
+| `make signoff` | from a clean checkout to GDS and the hand-off views, the whole `signoff` run and every own check, with their failures on bad inputs; the own checks run beside the sign-off command (about 5 h to the hand-off views on 8 threads, then 1 h 45 min) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages; each reruns only when the content of its inputs changes. `grt` is global route with its repairs, `route` the detailed route. `eco` repairs the routed database by cell flavor (threshold voltage of late clock leaves, of registers at setup misses, of drivers over the slew limit and of cells on hold misses) and applies the swaps to the routed wires as the router left them; the repairs that add cells and route them again are behind `ECO_NEW_CELLS`, which is off |
 | `make handoff` | the hand-off views in `build/flow/handoff` (GDS, abstract, netlist, SPEF, a Liberty model and a stand-alone SDC per mode and corner, Gray reports), each read back once by the tool that uses it; `doc/integration.rst` describes them |
 | `make scan-check` | shifts zeros, ones and a random pattern through all eight chains of the final netlist |
