@@ -111,8 +111,12 @@ $(STAMPS)/eco: $(RESULTS)/5_2_route.odb FORCE
 	@$(STAMP) $@ "$(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SKEW_MARGIN) $(CLOCK_INSERTION_LIMIT) $(ECO_REPEATER_SPAN) $(ECO_REPEATER_CELL) $(ECO_HOLD_SETUP_ROOM) $(ECO_NEW_CELLS) $(CLOCK_DELAY_CELL) $(CLOCK_DELAY_STEP) $(MAX_WIRE_LENGTH) $(ROUTE_ITERATIONS) $(FILL_CELLS)" $< $(ECO_TCL) $(SDC_FUNC)
 
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
+	rm -f $(RESULTS)/5_3_eco.unroute
 	$(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
-	$(OPENROAD) -log $(LOGS)/5_3_eco_apply.log flow/eco_apply.tcl
+	for attempt in 1 2 3; do \
+	  $(OPENROAD) -log $(LOGS)/5_3_eco_apply_$$attempt.log flow/eco_apply.tcl && break; \
+	  [ $$attempt -lt 3 ] && [ -s $(RESULTS)/5_3_eco.unroute ] || exit 1; \
+	done
 
 # FINAL DATABASE, PARASITICS AND GDS
 $(STAMPS)/finish: $(RESULTS)/5_3_eco.odb FORCE

@@ -90,6 +90,7 @@ CLOCK_INSERTION_LIMIT ?= 350
 ECO_REPEATER_SPAN  ?= 60
 # A cell on a hold path takes a slower flavor only with this much setup slack at its output (ps)
 ECO_HOLD_SETUP_ROOM ?= 25
-# Repairs that add cells and route them again (0: flavor swaps only)
-ECO_NEW_CELLS      ?= 0
+# Repairs that add cells and route them again (0: flavor swaps only). Sign-off's hold and slew misses of run 10
+# need cells.
+ECO_NEW_CELLS      ?= 1
 ECO_REPEATER_CELL  ?= BUFx12f_ASAP7_75t_SL

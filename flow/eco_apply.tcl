@@ -211,6 +211,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets on which an earlier attempt's route stopped at a pin without an access point (DRT-1231) lose their
+# wires as well.
+set retry_file $::env(RESULTS)/5_3_eco.unroute
+if {[file exists $retry_file]} {
+  set channel [open $retry_file]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set net [$block findNet $name]
+    if {$name ne "" && $net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  close $channel
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -244,8 +257,25 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $blocked pins without an access point"
 
-if {$changed} {
+# A route that stops at a pin without an access point names the pin. Its net is added to the list for the
+# next attempt, which the make rule starts, and this one fails.
+if {$changed && [catch {
   detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+} message]} {
+  set found 0
+  set channel [open $retry_file a]
+  foreach token [regexp -all -inline {[^\s'"]+/[^\s'"]+} $message] {
+    set split [string last / $token]
+    set inst [$block findInst [string map {\\ {}} [string range $token 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $token [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    puts $channel [[$iterm getNet] getName]
+    puts "ECO: route stopped at $token, its net [[$iterm getNet] getName] is listed for the next attempt"
+    incr found
+  }
+  close $channel
+  error "ECO: detailed route stopped ($found nets listed): $message"
 }
 
 # The database is saved before the extraction, which would drop the router's patches.
