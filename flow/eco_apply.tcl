@@ -44,7 +44,10 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+# Slew and capacitance only. The wire limit of global route is a device for setup on estimated wires; on the
+# routed block of run 11 it put a BUFx2 on the last net of smp_data[53] (65 ps), which took setup from
+# +6.1 to -19.2 ps.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 
 # CLOCK SKEW FOR SETUP
 # At global route in run 9, the worst setup misses ran between leaves whose clock paths part at the root
