@@ -3,9 +3,9 @@ Buttress-CRSIC integration
 
 ``crsic`` is a flat hard block of 325.35 x 260.28 um in ASAP7, placed once per downlink component carrier (three times in the modem). It takes four 8b/10b lanes from the transceiver-interface PHY on the west edge, loads pilot waveforms from the shared transform engine on the north edge, talks to the register ring on the south edge and hands the cleaned 128-bit sample stream to the demodulator FFT on the east edge. The core runs at 1.0625 GHz. This note gives what chip integration needs to place, route, time and test the block from its hand-off views alone.
 
-The block is not signed off. Every figure below comes from the routed database of run 9 (flow of ``4169432``), which is also the database the views were written from, and each is marked as run 9's. The few figures that the reports of run 9 do not give are kept from run 8 (flow of ``6c1a025``) and marked "(run 8, not measured on run 9)". Figures that rest on the typical-only SRAM views are estimates and are marked so. The open items are listed at the end.
+The block is not signed off. The views, the clock table, the power total and the open items come from the final database of run 11 (a clean ``make signoff`` of ``7b43efb``) and are marked as run 11's. The other figures below come from the routed database of run 9 (flow of ``4169432``) and are marked as run 9's. The few figures that the reports of run 9 do not give are kept from run 8 (flow of ``6c1a025``) and marked "(run 8, not measured on run 9)". Figures that rest on the typical-only SRAM views are estimates and are marked so. The open items are listed at the end.
 
-The hand-off views were written again from the final database of run 10 (flow of ``da2a6c6``). That database holds run 9's cells and wires, with the detailed router's small patches for minimum area and via enclosure, which run 9's ECO stage had lost. Sign-off, the clock, Gray and scan reports and the read-back give run 9's figures on it, and its routing check, layout deck and GDS wires now pass.
+The hand-off views were written from the final database of run 11, whose ECO added 13 slew buffers and 77 hold buffers to the routed block. Sign-off's routing check, layout deck, GDS wires, IR drop and every timing class but one pass on it, and the read-back of every view passed.
 
 Views
 -----
@@ -164,49 +164,49 @@ Clocks
      - Target
    * - ``core_clk``
      - 941.176 ps
-     - 269.1 to 338.2
-     - 69.1
-     - 187.6 to 217.0
-     - 29.5
+     - 268.0 to 338.1
+     - 70.1
+     - 187.5 to 216.1
+     - 28.7
      - 350 ps insertion, 80 ps skew
    * - ``lane_clk0``
      - 8.0128 ns
-     - 178.5 to 193.7
-     - 15.2
-     - 99.7 to 110.0
-     - 10.3
+     - 178.6 to 194.1
+     - 15.5
+     - 99.7 to 110.2
+     - 10.5
      - 350 ps, 80 ps
    * - ``lane_clk1``
      - 8.0128 ns
-     - 167.7 to 184.2
-     - 16.5
-     - 93.2 to 104.9
-     - 11.7
+     - 167.8 to 185.2
+     - 17.4
+     - 93.3 to 105.9
+     - 12.6
      - 350 ps, 80 ps
    * - ``lane_clk2``
      - 8.0128 ns
-     - 165.0 to 183.5
-     - 18.5
-     - 91.9 to 105.1
-     - 13.2
+     - 165.0 to 183.6
+     - 18.6
+     - 91.8 to 105.1
+     - 13.3
      - 350 ps, 80 ps
    * - ``lane_clk3``
      - 8.0128 ns
-     - 179.2 to 194.8
-     - 15.5
-     - 99.4 to 110.6
-     - 11.2
+     - 179.8 to 195.0
+     - 15.1
+     - 99.7 to 110.5
+     - 10.9
      - 350 ps, 80 ps
    * - ``ring_clk``
      - 10 ns
-     - 242.7 to 256.0
-     - 13.2
-     - 139.0 to 152.6
-     - 13.6
+     - 242.2 to 256.2
+     - 13.9
+     - 138.9 to 152.9
+     - 14.0
      - 80 ps skew
 
-- ``core_clk`` meets the 350 ps insertion target at SS, with its latest register at 338.2 ps, 11.8 ps inside the target, and 69.1 ps of skew (run 9). At FF the latest register is at 217.0 ps. The hand-off SDC and the models contain the block's own insertion at each corner.
-- The lane clocks serve the PHY's hold window. The PHY holds each symbol 0.9 ns after the recovered edge at the pin, and the receiver's registers capture it at most 194.8 ps after that edge at SS and 110.6 ps at FF (run 9). These are the latest arrivals over the four lane clock rows of the table, both at ``lane_clk3``. The hold slack at the lane data pins is 790.2 ps at SS and 825.0 ps at FF (run 9, functional mode).
+- ``core_clk`` meets the 350 ps insertion target at SS, with its latest register at 338.1 ps, 11.9 ps inside the target, and 70.1 ps of skew (run 11, ``make clock-report``). At FF the latest register is at 216.1 ps. The hand-off SDC and the models contain the block's own insertion at each corner.
+- The lane clocks serve the PHY's hold window. The PHY holds each symbol 0.9 ns after the recovered edge at the pin, and the receiver's registers capture it at most 195.0 ps after that edge at SS and 110.5 ps at FF (run 11). These are the latest arrivals over the four lane clock rows of the table, both at ``lane_clk3``. The hold slack at the lane data pins is 790.2 ps at SS and 825.0 ps at FF (run 9, functional mode).
 - The clocks are asynchronous to each other. Every crossing is a Gray pointer or a qualified word under ``set_max_delay 800 -ignore_clock_latency``, and no two trees are balanced against each other. In run 9 every Gray pointer bus met its limits of 800 ps a bit and 250 ps of spread: worst path 207.0 ps and worst spread 22.3 ps at SS, 99.2 ps and 10.9 ps at FF (``gray_ss.txt``, ``gray_ff.txt``).
 
 Port budgets
@@ -363,8 +363,8 @@ The IR analysis models the chip grid above the block as horizontal straps of eac
      - Figure
      - Source
    * - Power in the workload run, TT 0.7 V
-     - 89.4 mW (estimate). The split is run 8's, of 85.2 mW in all (run 8, not measured on run 9): clock 18.2, sequential 14.2, combinational 12.8, SRAMs 40.0 (estimate), and 1.5 mW of the total is leakage.
-     - sign-off power check, run 9 (total), run 8 (split)
+     - 89.5 mW (estimate): clock 22.8, sequential 14.2, combinational 12.5, SRAMs 40.0 (estimate); 1.6 mW of the total is leakage (run 11)
+     - sign-off power check, run 11
    * - SRAM power in the IR analysis
      - Liberty power of the workload run, plus 2 mW for each 2048x39 and 3 mW for the tap store (estimate)
      - sign-off configuration
@@ -375,7 +375,7 @@ The IR analysis models the chip grid above the block as horizontal straps of eac
      - 15.3 mV, 2.18% (estimate, run 8, not measured on run 9)
      - sign-off IR check, run 8
 
-The sign-off power and IR checks of run 9 passed, but their output gives only the total power, so the split and the drops above are run 8's. The 3% limit of the specification is for this block alone. The drop of the chip grid down to the feed points adds to it, so the chip's share must be budgeted on top.
+The sign-off power and IR checks of run 11 passed. The power split is run 11's. Its IR figures give the worse rail only (2.21%, 15.5 mV), so the drop of each rail above is run 8's. The 3% limit of the specification is for this block alone. The drop of the chip grid down to the feed points adds to it, so the chip's share must be budgeted on top.
 
 Open items and estimates
 ------------------------
@@ -383,15 +383,13 @@ Open items and estimates
 Figures that rest on the typical-only SRAM views are estimates. The SRAM Liberty views exist only at the typical corner, so sign-off derates their arcs by 10% at every corner.
 
 - Every timing path into or out of an SRAM inside the block, and so the block's internal slack figures near the macros. No port arc passes through an SRAM, since every SRAM output is registered first and no port reaches a macro directly.
-- The total workload power of 89.4 mW (run 9), and the SRAMs' share of 40.0 mW and the IR drop of both rails (run 8, not measured on run 9).
+- The total workload power of 89.5 mW and the SRAMs' share of 40.0 mW (run 11), and the IR drop of each rail (run 8; run 11's sign-off gives 2.21%, 15.5 mV, at the worse rail).
 
-Setup passes in ``func`` at SS, with a worst slack of +6.1 ps (run 9).
+Setup passes in ``func`` at SS, with a worst slack of +6.07 ps, and hold in ``func`` at every corner (+14.9, +12.2 and +5.2 ps at SS, TT and FF). Slew, capacitance and the port buffers pass (run 11).
 
-Misses of run 9 (``signoff/pending``):
+Misses of run 11 (``signoff/pending``):
 
-- Hold in ``func``: -3.7 ps at SS and -0.15 ps at TT, on one endpoint, from ``gen_stream[1].u_regenerator.sample_held[0]_reg`` to the scan input ``u_deskew.gen_lane[3].sample_word[20]_reg/SI``. At FF -2.2 ps on 4 endpoints, the worst at the write data ``wd_in[35]`` of sample buffer 0, which is an estimate because the path ends at an SRAM (run 9).
-- Hold in ``shift``: the same -3.7, -0.15 and -2.2 ps on the same worst paths, with 5 endpoints at FF (run 9). The read-back's own OpenSTA session on ``crsic.v``, ``crsic.spef`` and the shift SDC files gives a worst shift-mode hold slack of +11.3 ps at SS and -1.4 ps at FF, the latter at the ``lane_data0[1]`` port, so it does not reproduce the sign-off paths. The difference has not been traced.
-- Slew: 45 pins over 320 ps at SS, 20 at TT and 23 at FF in both modes, worst 359.7 ps at SS and 378.2 ps at FF, on the test-enable (SE) pins of two clock gate copies, ``_213873__copy2`` and ``_213896__copy2`` (run 9).
-- Utilization 58.84% in the final database against 56% + 2 (own floorplan check, run 9).
+- Hold in ``shift`` at FF: -0.01 ps on one endpoint, ``lane_data0[1]`` to ``gen_lane[0].u_lane_rx.port_word[1]_reg/D``. In shift mode the lane registers take ``core_clk`` through the lane clock mux, and the ECO repairs hold in ``func`` only. At SS and TT shift-mode hold passes (+11.7 and +6.5 ps).
+- Utilization 58.92% in the final database against 56% + 2 (own floorplan check, run 11).
 
-What was run for this note: ``make handoff`` on the final databases of run 9 (flow of ``4169432``) and run 10 (flow of ``da2a6c6``), with the read-back of every view. The views have not been placed in a chip, routed to or merged with SRAM layout.
+What was run for this note: ``make handoff`` on the final databases of run 9 (flow of ``4169432``), run 10 (flow of ``da2a6c6``) and run 11 (``7b43efb``), with the read-back of every view. The views have not been placed in a chip, routed to or merged with SRAM layout.

@@ -555,13 +555,13 @@ The flow repairs in functional mode at placement, after the tree and at global r
 - Shift-mode hold, capture paths. In ``shift`` sign-off holds ``scan_en`` and still checks every D pin, and with the roots muxed these pins carry the capture cycle, so core-to-ring paths missed hold by 170.8 ps in run 8. OpenSTA drops the path through the ring node's answer mux and the clocks behind every gate once ``scan_en`` is held, so the shift-mode session frees ``scan_en`` as the functional sessions do. Its buffers are marked don't-touch, so that the functional repairs after it leave them in place.
 - Long wires and wide nets. ``repair_design`` at global route buffers every signal wire longer than 100 um, and works to 256 ps of slew against the library's 320 ps, because the estimate fell 12% short on the 92 test enables of one ``scan_en`` branch (run 10). In run 8 one unbuffered 186 um M4 net from the combiner to the sample registers at the east edge cost 81 ps on the worst setup path.
 - Detailed route. Global route (``flow/grt.tcl``, ``5_1_grt.odb``) and detailed route (``flow/droute.tcl``, ``5_2_route.odb``) are stages of their own, so that a detailed route that is stopped starts again from the global-route database.
-- ECO. The stage runs in two sessions. ``flow/eco.tcl`` times the routed database with its own extraction (OpenRCX, the platform's rules) and the functional constraints with ``scan_en`` free, decides the flavor swaps and writes them to a list. Extraction drops the router's patches for minimum area and via enclosure, so this session saves no database. ``flow/eco_apply.tcl`` reads the routed database again, applies the swaps and saves it. The steps from electrical repair on add cells and route them again in the second session, on the first session's parasitics. They are off (``ECO_NEW_CELLS`` = 0), because the detailed route of a trial on run 10 stopped with DRT-1231 at a pin next to the new cells. In order:
+- ECO. The stage runs in two sessions. ``flow/eco.tcl`` times the routed database with its own extraction (OpenRCX, the platform's rules) and the functional constraints with ``scan_en`` free, decides the flavor swaps and writes them to a list. Extraction drops the router's patches for minimum area and via enclosure, so this session saves no database. ``flow/eco_apply.tcl`` reads the routed database again, applies the swaps and saves it. The steps from electrical repair on add cells and route them again in the second session, on the first session's parasitics (``ECO_NEW_CELLS`` = 1). Ahead of the route, pin access is computed again, and a net on a pin left without an access point loses its wires. A route that still stops at a pin without an access point (DRT-1231, as in a trial on run 10) names the pin; the make rule then starts the session again with that net unrouted as well, up to three attempts. In order:
 
   - Insertion delay. The core tree brings its leaves up to a common latency with delay cells, and at global route in run 9 the latest ``core_clk`` registers stood at 351.5 ps against the 350 ps target. On every leaf whose latest sink is later than 345 ps, the delay cells ahead of it take the SLVT flavor one at a time, while the setup slack at the leaf's inputs covers the time the capture loses. The first cell of a chain keeps its flavor, because a swap leaves the nets on the cell without parasitics in the timer until they are read again, and that cell's input is the branch net that other leaves share.
   - Registers at setup misses. The scan flops at both ends of every path with less than 5 ps of setup slack take the SLVT flavor. Synthesis bars scan flops from repair, so the sizing repair never reaches them. On run 9's global-route database this moved ``smp_data[53]_reg`` from -26.5 to -16.4 ps.
   - The routed parasitics are read again, since the flavor swaps keep every wire.
   - Drivers of pins over the slew limit take the SLVT flavor, and on hold paths below 5 ps the cell nearest the endpoint with 25 ps of setup room takes the next slower flavor.
-  - Electrical repair with a 10 ps slew margin.
+  - Electrical repair with a 10 ps slew margin, for slew and capacitance only. With the 100 um wire limit of global route as well, it put a ``BUFx2`` on the routed last net of ``smp_data[53]`` in run 11 (65 ps), and setup fell from +6.1 to -19.2 ps.
   - Early capture leaves. The worst misses of run 9 run between leaves whose clock paths part at the root buffer, so that the derates cost the capture leaf against the launch leaf. A capture leaf of a setup miss gets delay cells ahead of its driver, by no more than the setup slack of the paths its own registers launch less 5 ps, and no later than the domain's latest sink, so that the insertion delay and the skew of the domain stay as they are.
   - Long last nets. A setup miss whose last net is longer than 60 um gets a repeater (BUFx12f, SLVT) half way along it. At global route in run 9 the worst sample registers were fed over 150 to 186 um from their last repeater.
   - Setup repair by sizing and threshold voltage, then hold repair with a 5 ps margin.

@@ -147,5 +147,15 @@ Every run that decided something, in order. Timing is at the slow corner (SS, 0.
      - 0 in the router and in sign-off's routing check and deck
      - 58.84%
      - r10-eco-patches.rst
+   * - run 11, clean checkout to sign-off, ECO with new cells
+     - ``c588f45`` to ``7b43efb``
+     - GDS, sign-off (SIGNOFF FAIL)
+     - +6.07
+     - 0
+     - -0.01 (shift, FF)
+     - none
+     - 0 in the router, 0 in sign-off's routing check and deck
+     - 58.92%
+     - r11-clean-eco-cells.rst
 
 Report excerpts of the placements are in ``place-first-rtl.txt`` and ``place-repair.txt``, with their pictures. ``place.png`` is the picture of the latest placement.
