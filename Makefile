@@ -25,7 +25,7 @@ export PLACE_DENSITY PLACE_OPTIONS ROUTING_LAYERS CLOCK_LAYERS SCAN_CHAINS LOCKU
 export SHIFT_HOLD_MARGIN SCAN_LINK_SPAN SCAN_LINK_UNCERTAINTY
 export CLOCK_VT CLOCK_GATE_SINKS CLOCK_GATE_SPAN CLOCK_GATE_SIZE CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN
 export CLOCK_BRANCH_LEVELS CLOCK_REPEATER_DISTANCE CLOCK_DELAY_CELL CLOCK_DELAY_STEP CLOCK_BALANCE_QUANTILE
-export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ROUTE_ITERATIONS MAX_WIRE_LENGTH GRT_MAX_TRANSITION FILL_CELLS ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SKEW_MARGIN CLOCK_INSERTION_LIMIT ECO_REPEATER_SPAN ECO_REPEATER_CELL ECO_HOLD_SETUP_ROOM ECO_NEW_CELLS
+export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ROUTE_ITERATIONS MAX_WIRE_LENGTH GRT_MAX_TRANSITION FILL_CELLS ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SKEW_MARGIN CLOCK_INSERTION_LIMIT ECO_REPEATER_SPAN ECO_REPEATER_CELL ECO_HOLD_SETUP_ROOM ECO_NEW_CELLS ECO_SHIFT_HOLD_CELL ECO_SHIFT_HOLD_LIMIT ECO_SHIFT_SETUP_ROOM
 
 STAMP    := flow/stamp.sh
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -36,7 +36,7 @@ PLACE_TCL := flow/setup.tcl flow/platform.tcl flow/place.tcl flow/scan.tcl
 CTS_TCL   := flow/setup.tcl flow/platform.tcl flow/clock.tcl flow/scan.tcl flow/scan_order.tcl flow/shift_hold.tcl
 GRT_TCL   := flow/setup.tcl flow/platform.tcl flow/grt.tcl
 DROUTE_TCL := flow/setup.tcl flow/platform.tcl flow/droute.tcl
-ECO_TCL   := flow/setup.tcl flow/platform.tcl flow/eco_procs.tcl flow/eco.tcl flow/eco_apply.tcl
+ECO_TCL   := flow/setup.tcl flow/platform.tcl flow/eco_procs.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_apply.tcl
 FINISH_TCL := flow/setup.tcl flow/platform.tcl flow/finish.tcl
 
 .DELETE_ON_ERROR:
@@ -108,11 +108,12 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/droute
 
 # ECO ON THE ROUTED DATABASE
 $(STAMPS)/eco: $(RESULTS)/5_2_route.odb FORCE
-	@$(STAMP) $@ "$(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SKEW_MARGIN) $(CLOCK_INSERTION_LIMIT) $(ECO_REPEATER_SPAN) $(ECO_REPEATER_CELL) $(ECO_HOLD_SETUP_ROOM) $(ECO_NEW_CELLS) $(CLOCK_DELAY_CELL) $(CLOCK_DELAY_STEP) $(ROUTE_ITERATIONS) $(FILL_CELLS)" $< $(ECO_TCL) $(SDC_FUNC)
+	@$(STAMP) $@ "$(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SKEW_MARGIN) $(CLOCK_INSERTION_LIMIT) $(ECO_REPEATER_SPAN) $(ECO_REPEATER_CELL) $(ECO_HOLD_SETUP_ROOM) $(ECO_NEW_CELLS) $(ECO_SHIFT_HOLD_CELL) $(ECO_SHIFT_HOLD_LIMIT) $(ECO_SHIFT_SETUP_ROOM) $(CLOCK_DELAY_CELL) $(CLOCK_DELAY_STEP) $(ROUTE_ITERATIONS) $(FILL_CELLS)" $< $(ECO_TCL) $(SDC_FUNC) $(SDC_SHIFT)
 
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
 	rm -f $(RESULTS)/5_3_eco.unroute
 	$(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(LOGS)/5_3_eco_shift.log flow/eco_shift.tcl
 	for attempt in 1 2 3; do \
 	  $(OPENROAD) -log $(LOGS)/5_3_eco_apply_$$attempt.log flow/eco_apply.tcl && break; \
 	  [ $$attempt -lt 3 ] && [ -s $(RESULTS)/5_3_eco.unroute ] || exit 1; \

@@ -94,3 +94,11 @@ ECO_HOLD_SETUP_ROOM ?= 25
 # need cells.
 ECO_NEW_CELLS      ?= 1
 ECO_REPEATER_CELL  ?= BUFx12f_ASAP7_75t_SL
+# Shift-mode hold at FF: the cell that the shift session puts ahead of each endpoint short of ECO_HOLD_MARGIN,
+# and the most rounds it takes (one buffer an endpoint a round). The buffer that repair_timing chose for the
+# lane inputs in run 11 (about 11 ps at FF).
+ECO_SHIFT_HOLD_CELL  ?= BUFx2_ASAP7_75t_R
+ECO_SHIFT_HOLD_LIMIT ?= 3
+# A listed pin takes its shift-mode hold buffer only with this much functional setup slack (ps): the buffer's
+# delay at SS (about 20 ps with its wire), the skew margin and 10 ps of the new wire's estimate.
+ECO_SHIFT_SETUP_ROOM ?= 40

@@ -7,23 +7,7 @@ source $::env(FLOW_SCRIPTS)/eco_procs.tcl
 set block [ord::get_db_block]
 rename_nets
 
-set channel [open $::env(RESULTS)/5_3_eco.swaps]
-set swaps 0
-foreach line [split [read $channel] "\n"] {
-  if {$line eq ""} continue
-  lassign [split $line " "] name master
-  set inst [$block findInst $name]
-  set cell [[ord::get_db] findMaster $master]
-  if {$inst eq "NULL" || $cell eq "NULL" || [lindex [footprint $inst] 0] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
-    error "ECO: cannot swap $name to $master"
-  }
-  if {![$inst swapMaster $cell]} {
-    error "ECO: swap of $name to $master refused"
-  }
-  incr swaps
-}
-close $channel
-puts "ECO: $swaps flavor swaps applied to the routed database"
+puts "ECO: [apply_swaps $::env(RESULTS)/5_3_eco.swaps] flavor swaps applied to the routed database"
 
 if {!$::env(ECO_NEW_CELLS)} {
   save_stage 5_3_eco
@@ -44,6 +28,43 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# SHIFT-MODE HOLD
+# The shift session (eco_shift.tcl) lists the pins that take a hold buffer, in the order it inserted them;
+# a pin listed twice takes a second buffer between the first and the pin. That session has no functional
+# constraints, so a pin takes its buffer here only where the functional setup slack at the pin leaves the
+# room; a pin without it is named in the log and left for sign-off to judge. The buffers are kept from
+# the functional repairs below.
+set channel [open $::env(RESULTS)/5_3_eco.shift]
+set units [expr {double([$block getDefUnits])}]
+set number 0
+set skipped {}
+foreach name [split [string trim [read $channel]] "\n"] {
+  if {$name eq ""} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "ECO: no pin $name for a shift-mode hold buffer"
+  }
+  set setup [get_property $pin slack_max]
+  if {[dict exists $skipped $name] || ($setup ne "" && $setup < $::env(ECO_SHIFT_SETUP_ROOM))} {
+    puts [format "ECO: no shift-mode hold buffer at %s, functional setup slack %s ps" $name $setup]
+    dict set skipped $name 1
+    continue
+  }
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  incr number
+  insert_buffer -buffer_cell $::env(ECO_SHIFT_HOLD_CELL) -load_pins $pin -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+    -buffer_name eco_shift_hold_$number -net_name eco_shift_hold_$number
+  # The new buffer drives the pin; insert_buffer may add a suffix to the names given.
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::env(ECO_SHIFT_HOLD_CELL)} {
+    error "ECO: no shift-mode hold buffer drives $name"
+  }
+  [$driver getInst] setDoNotTouch 1
+}
+close $channel
+puts "ECO: $number shift-mode hold buffers, [dict size $skipped] pins without the setup room"
+
 # Slew and capacitance only. The wire limit of global route is a device for setup on estimated wires; on the
 # routed block of run 11 it put a BUFx2 on the last net of smp_data[53] (65 ps), which took setup from
 # +6.1 to -19.2 ps.

@@ -55,3 +55,24 @@ proc clock_sinks {} {
   }
   return $leaves
 }
+
+# The flavor swaps that the first session lists, applied to the database in memory
+proc apply_swaps {file} {
+  set channel [open $file]
+  set swaps 0
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq ""} continue
+    lassign [split $line " "] name master
+    set inst [$::block findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL" || [lindex [footprint $inst] 0] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
+      error "ECO: cannot swap $name to $master"
+    }
+    if {![$inst swapMaster $cell]} {
+      error "ECO: swap of $name to $master refused"
+    }
+    incr swaps
+  }
+  close $channel
+  return $swaps
+}
