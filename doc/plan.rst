@@ -546,7 +546,7 @@ The flow repairs in functional mode at placement, after the tree and at global r
 
 - Port buffers. Every input port except the clocks meets a buffer (BUFx2) at its pin before global placement, since sign-off asks for one at every digital port and synthesis left the lane data on the receivers' registers. The placement stage adds 125.
 - ``scan_mode``. Both modes hold ``scan_mode`` by case analysis, so electrical repair took its net for a constant and left one small inverter driving about 180 loads (1.09 ns of slew at SS). The placement stage frees it for ``repair_design`` only.
-- Shift-mode hold. In ``shift`` each lane and ring root is muxed to ``core_clk``, so their registers are clocked a lane or ring tree after the core registers, while every port is timed at the mean ``core_clk`` arrival. The lane data missed hold there by up to 229 ps and the ring reset missed removal at its synchronizer by up to 290 ps. After the tree, a second session reads the ``shift`` constraints alone and repairs hold with a 30 ps margin (``flow/shift_hold.tcl``, report ``4_shift_hold.txt``). In ``func`` these inputs are timed against their own clock pins (lane data) or a 10 ns clock (ring), with nanoseconds of setup slack.
+- Shift-mode hold. In ``shift`` each lane and ring root is muxed to ``core_clk``, so their registers are clocked a lane or ring tree after the core registers, while every port is timed at the mean ``core_clk`` arrival. The lane data missed hold there by up to 229 ps and the ring reset missed removal at its synchronizer by up to 290 ps. After the tree, a second session reads the ``shift`` constraints alone and repairs hold with a 10 ps margin (``flow/shift_hold.tcl``, report ``4_shift_hold.txt``). In ``func`` these inputs are timed against their own clock pins (lane data) or a 10 ns clock (ring), with nanoseconds of setup slack.
 - Long scan links. Registers whose scan input is fed over more than 20 um (about a hundred, where a chain crosses between stream regions) take a 40 ps hold uncertainty, in place of 8, for the hold repair at global route. With the common margin such links missed hold by up to 27 ps in the routed block.
 - Scan order. A synchronizer's first stage may feed only its second stage and scan inputs. The stitch therefore keeps first stages away from every domain change, where the next cell is a lockup latch, and from the chain's end.
 - Scan order after the tree. The stitch at placement orders registers by location, and in run 8 12,473 of 17,688 scan links joined registers on different clock leaves. Such links took about 10,700 of the 15,482 hold buffers, while no link within one leaf needed one at the tree. After the tree each domain run of a chain keeps its first and last register and visits the others leaf by leaf, leaves in serpentine order. On the tree of run 9 this left 2,283 links across leaves of 12,661, and a hold repair alone (no setup repair ahead of it) with the 10 ps margin inserted 2,576 buffers for 1,640 endpoints, against 8,637 for 7,068 with the order of the stitch.
@@ -555,12 +555,13 @@ The flow repairs in functional mode at placement, after the tree and at global r
 - Shift-mode hold, capture paths. In ``shift`` sign-off holds ``scan_en`` and still checks every D pin, and with the roots muxed these pins carry the capture cycle, so core-to-ring paths missed hold by 170.8 ps in run 8. OpenSTA drops the path through the ring node's answer mux and the clocks behind every gate once ``scan_en`` is held, so the shift-mode session frees ``scan_en`` as the functional sessions do. Its buffers are marked don't-touch, so that the functional repairs after it leave them in place.
 - Long wires and wide nets. ``repair_design`` at global route buffers every signal wire longer than 100 um, and works to 256 ps of slew against the library's 320 ps, because the estimate fell 12% short on the 92 test enables of one ``scan_en`` branch (run 10). In run 8 one unbuffered 186 um M4 net from the combiner to the sample registers at the east edge cost 81 ps on the worst setup path.
 - Detailed route. Global route (``flow/grt.tcl``, ``5_1_grt.odb``) and detailed route (``flow/droute.tcl``, ``5_2_route.odb``) are stages of their own, so that a detailed route that is stopped starts again from the global-route database.
-- ECO. The stage runs in two sessions. ``flow/eco.tcl`` times the routed database with its own extraction (OpenRCX, the platform's rules) and the functional constraints with ``scan_en`` free, decides the flavor swaps and writes them to a list. Extraction drops the router's patches for minimum area and via enclosure, so this session saves no database. ``flow/eco_apply.tcl`` reads the routed database again, applies the swaps and saves it. The steps from electrical repair on add cells and route them again in the second session, on the first session's parasitics (``ECO_NEW_CELLS`` = 1). Ahead of the route, pin access is computed again, and a net on a pin left without an access point loses its wires. A route that still stops at a pin without an access point (DRT-1231, as in a trial on run 10) names the pin; the make rule then starts the session again with that net unrouted as well, up to three attempts. In order:
+- ECO. The stage runs in three sessions. ``flow/eco.tcl`` times the routed database with its own extraction (OpenRCX, the platform's rules) and the functional constraints with ``scan_en`` free, decides the flavor swaps and writes them to a list. Extraction drops the router's patches for minimum area and via enclosure, so this session saves no database. ``flow/eco_apply.tcl`` reads the routed database again, applies the swaps and saves it. Between the two, ``flow/eco_shift.tcl`` times the swapped block in ``shift`` at FF and lists the pins that need a hold buffer. The steps from the shift-mode buffers on add cells and route them again in the second session, on the first session's parasitics (``ECO_NEW_CELLS`` = 1). Ahead of the route, pin access is computed again, and a net on a pin left without an access point loses its wires. A route that still stops at a pin without an access point (DRT-1231, as in a trial on run 10) names the pin; the make rule then starts the session again with that net unrouted as well, up to three attempts. In order:
 
   - Insertion delay. The core tree brings its leaves up to a common latency with delay cells, and at global route in run 9 the latest ``core_clk`` registers stood at 351.5 ps against the 350 ps target. On every leaf whose latest sink is later than 345 ps, the delay cells ahead of it take the SLVT flavor one at a time, while the setup slack at the leaf's inputs covers the time the capture loses. The first cell of a chain keeps its flavor, because a swap leaves the nets on the cell without parasitics in the timer until they are read again, and that cell's input is the branch net that other leaves share.
   - Registers at setup misses. The scan flops at both ends of every path with less than 5 ps of setup slack take the SLVT flavor. Synthesis bars scan flops from repair, so the sizing repair never reaches them. On run 9's global-route database this moved ``smp_data[53]_reg`` from -26.5 to -16.4 ps.
   - The routed parasitics are read again, since the flavor swaps keep every wire.
   - Drivers of pins over the slew limit take the SLVT flavor, and on hold paths below 5 ps the cell nearest the endpoint with 25 ps of setup room takes the next slower flavor.
+  - Shift-mode hold buffers. The shift session loads the fast corner alone and reads the parasitics ahead of the constraints, as sign-off does. With both corners loaded, the reference pin at the mean ``core_clk`` arrival is chosen against both corners at once, and read before the parasitics it is chosen on arrivals without wire. On run 11's final block these put ``lane_data0[1]`` to ``port_word[1]`` of lane 0 at +5.97 ps, where the one-corner session reads -1.81 ps and sign-off read -0.01 ps. Every endpoint short of 5 ps gets a ``BUFx2`` (RVT) ahead of it, for up to three rounds, and the new-cell session inserts each one where the functional setup slack at the pin is at least 40 ps. They are don't-touch for the repairs after them.
   - Electrical repair with a 10 ps slew margin, for slew and capacitance only. With the 100 um wire limit of global route as well, it put a ``BUFx2`` on the routed last net of ``smp_data[53]`` in run 11 (65 ps), and setup fell from +6.1 to -19.2 ps.
   - Early capture leaves. The worst misses of run 9 run between leaves whose clock paths part at the root buffer, so that the derates cost the capture leaf against the launch leaf. A capture leaf of a setup miss gets delay cells ahead of its driver, by no more than the setup slack of the paths its own registers launch less 5 ps, and no later than the domain's latest sink, so that the insertion delay and the skew of the domain stay as they are.
   - Long last nets. A setup miss whose last net is longer than 60 um gets a repeater (BUFx12f, SLVT) half way along it. At global route in run 9 the worst sample registers were fed over 150 to 186 um from their last repeater.
