@@ -51,7 +51,9 @@ foreach name [split [string trim [read $channel]] "\n"] {
     dict set skipped $name 1
     continue
   }
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  # At the pin itself: an SRAM's origin lies up to 150 um from its pins, and a buffer there in run 12's
+  # first ECO left 422 ps of slew on the net to it.
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   incr number
   insert_buffer -buffer_cell $::env(ECO_SHIFT_HOLD_CELL) -load_pins $pin -location [list [expr {$x / $units}] [expr {$y / $units}]] \
     -buffer_name eco_shift_hold_$number -net_name eco_shift_hold_$number

@@ -59,8 +59,7 @@ for {set round 1} {$round <= $limit} {incr round} {
   foreach item $ends {
     lassign $item name start slack
     set pin [sta::find_pin $name]
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set units [expr {double([$block getDefUnits])}]
     set number [expr {[llength $pins] + 1}]
     insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / $units}] [expr {$y / $units}]] \
