@@ -3,9 +3,9 @@ Buttress-CRSIC integration
 
 ``crsic`` is a flat hard block of 325.35 x 260.28 um in ASAP7, placed once per downlink component carrier (three times in the modem). It takes four 8b/10b lanes from the transceiver-interface PHY on the west edge, loads pilot waveforms from the shared transform engine on the north edge, talks to the register ring on the south edge and hands the cleaned 128-bit sample stream to the demodulator FFT on the east edge. The core runs at 1.0625 GHz. This note gives what chip integration needs to place, route, time and test the block from its hand-off views alone.
 
-The block is not signed off. The views, the clock table, the power total and the open items come from the final database of run 11 (a clean ``make signoff`` of ``7b43efb``) and are marked as run 11's. The other figures below come from the routed database of run 9 (flow of ``4169432``) and are marked as run 9's. The few figures that the reports of run 9 do not give are kept from run 8 (flow of ``6c1a025``) and marked "(run 8, not measured on run 9)". Figures that rest on the typical-only SRAM views are estimates and are marked so. The open items are listed at the end.
+The block is not signed off. Its one open item is the utilization of the core, a floorplan target of the project's own, and the ``signoff`` command passes (see Open items). The views, the clock table, the Gray report, the power total and the open items come from the final database of run 12 (a clean ``make signoff`` of ``64fc82a``) and are marked as run 12's. The other figures below come from the routed database of run 9 (flow of ``4169432``) and are marked as run 9's. The few figures that the reports of run 9 do not give are kept from run 8 (flow of ``6c1a025``) and marked "(run 8, not measured on run 9)". Figures that rest on the typical-only SRAM views are estimates and are marked so. The open items are listed at the end.
 
-The hand-off views were written from the final database of run 11, whose ECO added 13 slew buffers and 77 hold buffers to the routed block. Sign-off's routing check, layout deck, GDS wires, IR drop and every timing class but one pass on it, and the read-back of every view passed.
+The hand-off views were written from the final database of run 12, whose ECO added 56 shift-mode hold buffers, 13 slew buffers and 33 hold buffers to the routed block. Every check of the ``signoff`` command passes on it, and the read-back of every view passed.
 
 Views
 -----
@@ -34,11 +34,11 @@ Views
 
 The read-back opens the GDS in KLayout (one top cell, extent equal to the abstract's size, only the two SRAM cells empty), reads the abstract with each model into OpenROAD and links a harness to the functional SS model, and times each SDC with the netlist and SPEF in OpenSTA. It fails on any message from these reads and on a missing view, and ``make handoff-readback-bad`` shows it failing on a cut model, a missing SDC and a changed budget.
 
-The constraints of the repository (``constraints/func.sdc`` and ``constraints/shift.sdc``) place the port budgets at the mean clock arrival of the block's registers, through a helper of the sign-off tool. The hand-off SDC files move each budget to the clock port by the clock arrival of the reference register at that corner, late arrival for ``-max`` and early for ``-min``, so they need no script and hold plain numbers. Because the tree's delay differs between corners, each mode has one file per corner. The read-back times each file with ``crsic.v`` and ``crsic.spef`` at its own corner and compares the setup and hold slack of every port with the slack that the original constraints give on the database: in run 9, all 288 ports agreed within 0.1 ps in all four files.
+The constraints of the repository (``constraints/func.sdc`` and ``constraints/shift.sdc``) place the port budgets at the mean clock arrival of the block's registers, through a helper of the sign-off tool. The hand-off SDC files move each budget to the clock port by the clock arrival of the reference register at that corner, late arrival for ``-max`` and early for ``-min``, so they need no script and hold plain numbers. Because the tree's delay differs between corners, each mode has one file per corner. The read-back times each file with ``crsic.v`` and ``crsic.spef`` at its own corner and compares the setup and hold slack of every port with the slack that the original constraints give on the database: in run 12, all 288 ports agreed within 0.1 ps in all four files.
 
 Each timing model is written in a session that loads only its own corner, and from the constraints without ``set_driving_cell``, because the model writer would add the clock port's driver into every arc. The models carry no OCV derate and no uncertainty, and the chip applies its own. Their supply pins are Liberty ``pg_pin`` entries (``VDD`` at the corner's voltage, ``VSS``). The clock-to-output arcs are the late ones only, so the FF model gives hold at its outputs with the FF late delay, not the early one. Timed with propagated clocks, the models include the block's own clock insertion in every arc. With ideal clocks OpenSTA takes the model's clock tree latency out of its arcs.
 
-The SS model was compared with the block's own timing on six ports (``build/flow/reports/handoff/handoff_arcs.txt``, run 9). The model is slower than the block without derates by 2.2 to 12.7 ps on the setup arcs and by 53.4 and 59.0 ps on the clock-to-output arcs of ``wave_ready`` and ``smp_data``. In run 8 the output inverters of these two drove long wires to the pins, and the likely cause of the gap is that the model adds the 10 fF at the driver, where the block sees it behind the wire. We have not traced it further on either run. The model is optimistic on one of the six. On ``ring_out_data[0]`` its clock-to-output delay is 15.1 ps shorter than the block's own without derates, which has not been traced either.
+The SS model was compared with the block's own timing on six ports (``build/flow/reports/handoff/handoff_arcs.txt``, run 12). The model is slower than the block without derates by 2.2 to 12.5 ps on the setup arcs and by 58.9 ps on the clock-to-output arc of ``smp_data[0]``, and equal to it on ``wave_ready``. In run 8 the output inverter of ``smp_data[0]`` drove a long wire to the pin, and the likely cause of the gap is that the model adds the 10 fF at the driver, where the block sees it behind the wire. It has not been traced further. The model is optimistic on one of the six. On ``ring_out_data[0]`` its clock-to-output delay is 14.9 ps shorter than the block's own without derates, which has not been traced either.
 
 .. list-table::
    :header-rows: 1
@@ -52,39 +52,39 @@ The SS model was compared with the block's own timing on six ports (``build/flow
    * - ``wave_data[0]``
      - ``core_clk``
      - setup
-     - -67.9
-     - -48.6
-     - -70.1
+     - -67.5
+     - -48.3
+     - -69.7
    * - ``lane_data0[0]``
      - ``lane_clk0``
      - setup
-     - -13.7
-     - -8.9
-     - -23.0
+     - 16.0
+     - 22.4
+     - 6.7
    * - ``ring_in_data[0]``
      - ``ring_clk``
      - setup
-     - -95.2
-     - -92.2
-     - -107.9
+     - -95.3
+     - -92.1
+     - -107.8
    * - ``smp_data[0]``
      - ``core_clk``
      - clock-to-output
-     - 512.0
-     - 475.8
-     - 453.1
+     - 511.2
+     - 474.9
+     - 452.2
    * - ``wave_ready``
      - ``core_clk``
      - clock-to-output
-     - 548.9
-     - 520.3
-     - 495.5
+     - 462.2
+     - 485.4
+     - 462.3
    * - ``ring_out_data[0]``
      - ``ring_clk``
      - clock-to-output
-     - 438.0
-     - 475.8
-     - 453.1
+     - 437.9
+     - 475.5
+     - 452.8
 
 Pins
 ----
@@ -150,7 +150,7 @@ The abstract obstructs M1 to M7 over the whole block, so the chip routes over it
 Clocks
 ------
 
-``core_clk`` enters at the middle of the south edge and each lane clock at its lane's group on the west edge. The figures are the latest and earliest arrival of the rising edge at any register or SRAM clock pin, from the clock port, with the constraints' 5% OCV (``make clock-report``, run 9).
+``core_clk`` enters at the middle of the south edge and each lane clock at its lane's group on the west edge. The figures are the latest and earliest arrival of the rising edge at any register or SRAM clock pin, from the clock port, with the constraints' 5% OCV (``make clock-report``, run 12).
 
 .. list-table::
    :header-rows: 1
@@ -185,10 +185,10 @@ Clocks
      - 350 ps, 80 ps
    * - ``lane_clk2``
      - 8.0128 ns
-     - 165.0 to 183.6
-     - 18.6
-     - 91.8 to 105.1
-     - 13.3
+     - 165.0 to 183.3
+     - 18.4
+     - 91.8 to 104.9
+     - 13.1
      - 350 ps, 80 ps
    * - ``lane_clk3``
      - 8.0128 ns
@@ -205,9 +205,9 @@ Clocks
      - 14.0
      - 80 ps skew
 
-- ``core_clk`` meets the 350 ps insertion target at SS, with its latest register at 338.1 ps, 11.9 ps inside the target, and 70.1 ps of skew (run 11, ``make clock-report``). At FF the latest register is at 216.1 ps. The hand-off SDC and the models contain the block's own insertion at each corner.
-- The lane clocks serve the PHY's hold window. The PHY holds each symbol 0.9 ns after the recovered edge at the pin, and the receiver's registers capture it at most 195.0 ps after that edge at SS and 110.5 ps at FF (run 11). These are the latest arrivals over the four lane clock rows of the table, both at ``lane_clk3``. The hold slack at the lane data pins is 790.2 ps at SS and 825.0 ps at FF (run 9, functional mode).
-- The clocks are asynchronous to each other. Every crossing is a Gray pointer or a qualified word under ``set_max_delay 800 -ignore_clock_latency``, and no two trees are balanced against each other. In run 9 every Gray pointer bus met its limits of 800 ps a bit and 250 ps of spread: worst path 207.0 ps and worst spread 22.3 ps at SS, 99.2 ps and 10.9 ps at FF (``gray_ss.txt``, ``gray_ff.txt``).
+- ``core_clk`` meets the 350 ps insertion target at SS, with its latest register at 338.1 ps, 11.9 ps inside the target, and 70.1 ps of skew (run 12, ``make clock-report``). At FF the latest register is at 216.1 ps. The hand-off SDC and the models contain the block's own insertion at each corner.
+- The lane clocks serve the PHY's hold window. The PHY holds each symbol 0.9 ns after the recovered edge at the pin, and the receiver's registers capture it at most 195.0 ps after that edge at SS and 110.5 ps at FF (run 12). These are the latest arrivals over the four lane clock rows of the table, both at ``lane_clk3``. The hold slack at the lane data pins is 790.2 ps at SS and 825.0 ps at FF (run 9, functional mode).
+- The clocks are asynchronous to each other. Every crossing is a Gray pointer or a qualified word under ``set_max_delay 800 -ignore_clock_latency``, and no two trees are balanced against each other. In run 12 every Gray pointer bus met its limits of 800 ps a bit and 250 ps of spread: worst path 207.6 ps and worst spread 23.3 ps at SS, 99.4 ps and 10.9 ps at FF (``gray_ss.txt``, ``gray_ff.txt``).
 
 Port budgets
 ------------
@@ -283,7 +283,7 @@ The block assumes the budgets below outside each port, taken from the specificat
 
 - Every input port is timed with a BUFx4 (RVT) driving it, and every output with a 10 fF load.
 - The min budgets are 0 against the mean register arrival, so an input may change right at the clock edge as the block's registers see it, and an output holds until that edge.
-- In ``shift`` every port except ``core_clk``, ``scan_mode`` and ``scan_en`` has 4.0 ns either way against ``core_clk`` at 10 ns. Against the clock port this is 4302.2 / 261.9 ps for inputs and 3697.8 / -261.9 ps for outputs at SS, and 4200.7 / 173.9 and 3799.3 / -173.9 ps at FF (run 9).
+- In ``shift`` every port except ``core_clk``, ``scan_mode`` and ``scan_en`` has 4.0 ns either way against ``core_clk`` at 10 ns. Against the clock port this is 4304.0 / 259.7 ps for inputs and 3696.0 / -259.7 ps for outputs at SS, and 4200.4 / 173.7 and 3799.6 / -173.7 ps at FF (run 12). At FF sign-off's own reference register stands 1.8 ps later than the hand-off file's, so the file is that much stricter on input hold.
 - The reset ports are asynchronous. They are bounded by ``set_max_delay 800 -ignore_clock_latency`` to their synchronizers and have no hold relation.
 
 Resets
@@ -312,7 +312,7 @@ The PHY holds ``lane_rst_nN`` low while its recovery of lane N is unlocked.
 Scan
 ----
 
-The flow inserts eight chains from ``scan_in[i]`` to ``scan_out[i]``, balanced by flop count. The figures are from ``make scan-check`` on the run 9 netlist, which shifted zeros, ones and a random pattern through every chain at 100 MHz with no mismatch.
+The flow inserts eight chains from ``scan_in[i]`` to ``scan_out[i]``, balanced by flop count. The figures are from ``make scan-check`` on the run 12 netlist, which shifted zeros, ones and a random pattern through every chain at 100 MHz with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +334,7 @@ The flow inserts eight chains from ``scan_in[i]`` to ``scan_out[i]``, balanced b
 - ``scan_mode`` = 1 drives every lane and ring clock root from ``core_clk`` through its clock mux and holds every reset synchronizer output inactive. All 17,688 scan flops are then clocked by ``core_clk``, and a chain that changes domain does so through a lockup latch (10 in all).
 - ``scan_en`` = 1 shifts and holds every clock gate open. ``scan_en`` = 0 with ``scan_mode`` = 1 captures.
 - Shift runs at 100 MHz on ``core_clk``, with the port budgets of ``crsic_shift.sdc``. Both pins are static in functional use and must be tied to 0 there.
-- In run 9, shift mode misses hold by 3.7 ps at SS on one path and by 2.2 ps at FF on 5 endpoints, with the same worst paths as functional mode (see the open items).
+- In run 12, shift-mode hold passes at every corner (+15.3, +12.2 and +5.43 ps at SS, TT and FF). The ECO adds the hold buffers that shift mode alone needs, 56 in run 12: on the lane 0 data and reset inputs, on SRAM data inputs and on register-to-register paths that are short in both modes, which the shift session reaches ahead of the functional hold repair.
 
 Power
 -----
@@ -363,8 +363,8 @@ The IR analysis models the chip grid above the block as horizontal straps of eac
      - Figure
      - Source
    * - Power in the workload run, TT 0.7 V
-     - 89.5 mW (estimate): clock 22.8, sequential 14.2, combinational 12.5, SRAMs 40.0 (estimate); 1.6 mW of the total is leakage (run 11)
-     - sign-off power check, run 11
+     - 89.5 mW (estimate): clock 22.8, sequential 14.2, combinational 12.5, SRAMs 40.0 (estimate); 1.6 mW of the total is leakage (run 12)
+     - sign-off power check, run 12
    * - SRAM power in the IR analysis
      - Liberty power of the workload run, plus 2 mW for each 2048x39 and 3 mW for the tap store (estimate)
      - sign-off configuration
@@ -375,7 +375,7 @@ The IR analysis models the chip grid above the block as horizontal straps of eac
      - 15.3 mV, 2.18% (estimate, run 8, not measured on run 9)
      - sign-off IR check, run 8
 
-The sign-off power and IR checks of run 11 passed. The power split is run 11's. Its IR figures give the worse rail only (2.21%, 15.5 mV), so the drop of each rail above is run 8's. The 3% limit of the specification is for this block alone. The drop of the chip grid down to the feed points adds to it, so the chip's share must be budgeted on top.
+The sign-off power and IR checks of run 12 passed. The power split is run 12's. Its IR figures give the worse rail only (2.21%, 15.5 mV), so the drop of each rail above is run 8's. The 3% limit of the specification is for this block alone. The drop of the chip grid down to the feed points adds to it, so the chip's share must be budgeted on top.
 
 Open items and estimates
 ------------------------
@@ -383,13 +383,12 @@ Open items and estimates
 Figures that rest on the typical-only SRAM views are estimates. The SRAM Liberty views exist only at the typical corner, so sign-off derates their arcs by 10% at every corner.
 
 - Every timing path into or out of an SRAM inside the block, and so the block's internal slack figures near the macros. No port arc passes through an SRAM, since every SRAM output is registered first and no port reaches a macro directly.
-- The total workload power of 89.5 mW and the SRAMs' share of 40.0 mW (run 11), and the IR drop of each rail (run 8; run 11's sign-off gives 2.21%, 15.5 mV, at the worse rail).
+- The total workload power of 89.5 mW and the SRAMs' share of 40.0 mW (run 12), and the IR drop of each rail (run 8; run 12's sign-off gives 2.21%, 15.5 mV, at the worse rail).
 
-Setup passes in ``func`` at SS, with a worst slack of +6.07 ps, and hold in ``func`` at every corner (+14.9, +12.2 and +5.2 ps at SS, TT and FF). Slew, capacitance and the port buffers pass (run 11).
+Setup passes in ``func`` at SS, with a worst slack of +6.07 ps. Hold passes in ``func`` at every corner (+14.9, +12.2 and +5.2 ps at SS, TT and FF) and in ``shift`` (+15.3, +12.2 and +5.43 ps). Slew, capacitance and the port buffers pass (run 12). The block keeps about 5 ps of hold margin at FF. Hold at a port path timed flat in the chip, with the chip's own extraction and clock, can read a few ps worse than in the block alone, so such paths should be checked in the chip's flat timing.
 
-Misses of run 11 (``signoff/pending``):
+Miss of run 12 (``signoff/pending``):
 
-- Hold in ``shift`` at FF: -0.01 ps on one endpoint, ``lane_data0[1]`` to ``gen_lane[0].u_lane_rx.port_word[1]_reg/D``. In shift mode the lane registers take ``core_clk`` through the lane clock mux, and the ECO repairs hold in ``func`` only. At SS and TT shift-mode hold passes (+11.7 and +6.5 ps).
-- Utilization 58.92% in the final database against 56% + 2 (own floorplan check, run 11).
+- Utilization 58.93% in the final database against 56% + 2 (own floorplan check). It was missed in runs 8, 9, 11 and 12 and by a trial of the tree stage with other delay cells. The outline is frozen, so it has no effect on the chip floorplan.
 
-What was run for this note: ``make handoff`` on the final databases of run 9 (flow of ``4169432``), run 10 (flow of ``da2a6c6``) and run 11 (``7b43efb``), with the read-back of every view. The views have not been placed in a chip, routed to or merged with SRAM layout.
+What was run for this note: ``make handoff`` on the final databases of run 9 (flow of ``4169432``), run 10 (flow of ``da2a6c6``), run 11 (``7b43efb``) and run 12 (``64fc82a``), with the read-back of every view. The views have not been placed in a chip, routed to or merged with SRAM layout.

@@ -157,5 +157,15 @@ Every run that decided something, in order. Timing is at the slow corner (SS, 0.
      - 0 in the router, 0 in sign-off's routing check and deck
      - 58.92%
      - r11-clean-eco-cells.rst
+   * - run 12, clean checkout to sign-off, shift-mode hold in the ECO
+     - ``1335c4b`` to ``64fc82a``
+     - GDS, sign-off (SIGNOFF FAIL on the stale pending row alone), release run
+     - +6.07
+     - 0
+     - +5.2 (func, FF)
+     - none
+     - 0 in the router, 0 in sign-off's routing check and deck
+     - 58.93%
+     - r12-shift-hold-eco.rst
 
 Report excerpts of the placements are in ``place-first-rtl.txt`` and ``place-repair.txt``, with their pictures. ``place.png`` is the picture of the latest placement.
