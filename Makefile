@@ -26,6 +26,7 @@ export SHIFT_HOLD_MARGIN GRT_HOLD_MARGIN SCAN_LINK_SPAN SCAN_LINK_UNCERTAINTY GI
 export CLOCK_VT CLOCK_GATE_SINKS CLOCK_GATE_SPAN CLOCK_GATE_SIZE CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN
 export CLOCK_BRANCH_LEVELS CLOCK_REPEATER_DISTANCE CLOCK_DELAY_CELL CLOCK_DELAY_STEP CLOCK_BALANCE_QUANTILE
 export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ROUTE_ITERATIONS MAX_WIRE_LENGTH GRT_MAX_TRANSITION FILL_CELLS ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SKEW_MARGIN CLOCK_INSERTION_LIMIT ECO_REPEATER_SPAN ECO_REPEATER_CELL ECO_HOLD_SETUP_ROOM ECO_NEW_CELLS ECO_SHIFT_HOLD_CELL ECO_SHIFT_HOLD_LIMIT ECO_SHIFT_SETUP_ROOM
+export ECO_SETUP_MARGIN ECO_SETUP_CELLS ECO_SETUP_HOLD_ROOM
 
 STAMP    := flow/stamp.sh
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -37,6 +38,7 @@ CTS_TCL   := flow/setup.tcl flow/platform.tcl flow/clock.tcl flow/scan.tcl flow/
 GRT_TCL   := flow/setup.tcl flow/platform.tcl flow/grt.tcl
 DROUTE_TCL := flow/setup.tcl flow/platform.tcl flow/droute.tcl
 ECO_TCL   := flow/setup.tcl flow/platform.tcl flow/eco_procs.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_apply.tcl
+ECO_SETUP_TCL := flow/setup.tcl flow/platform.tcl flow/eco_procs.tcl flow/eco_setup.tcl
 FINISH_TCL := flow/setup.tcl flow/platform.tcl flow/finish.tcl
 
 .DELETE_ON_ERROR:
@@ -48,7 +50,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
-eco: $(RESULTS)/5_3_eco.odb
+eco: $(RESULTS)/5_4_eco_setup.odb
 finish: $(RESULTS)/6_final.gds
 
 # SYNTHESIS
@@ -121,8 +123,16 @@ $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
 	  [ $$attempt -lt 3 ] && [ -s $(RESULTS)/5_3_eco.unroute ] || exit 1; \
 	done
 
+# SETUP BY FLAVOR AFTER THE NEW CELLS
+# Times the ECO database on the parasitics of the ECO's own extraction after its route, and swaps flavors only.
+$(STAMPS)/eco_setup: $(RESULTS)/5_3_eco.odb FORCE
+	@$(STAMP) $@ "$(NUM_CORES) $(ECO_SETUP_MARGIN) $(ECO_SETUP_CELLS) $(ECO_SETUP_HOLD_ROOM)" $< $(RESULTS)/5_3_eco_cells.spef $(ECO_SETUP_TCL) $(SDC_FUNC)
+
+$(RESULTS)/5_4_eco_setup.odb: $(STAMPS)/eco_setup
+	$(OPENROAD) -log $(LOGS)/5_4_eco_setup.log flow/eco_setup.tcl
+
 # FINAL DATABASE, PARASITICS AND GDS
-$(STAMPS)/finish: $(RESULTS)/5_3_eco.odb FORCE
+$(STAMPS)/finish: $(RESULTS)/5_4_eco_setup.odb FORCE
 	@$(STAMP) $@ "$(NUM_CORES)" $< $(FINISH_TCL) $(SDC_FUNC)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish

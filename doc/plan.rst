@@ -558,7 +558,7 @@ The flow repairs in functional mode at placement, after the tree and at global r
 - Long wires and wide nets. ``repair_design`` at global route buffers every signal wire longer than 100 um, and works to 256 ps of slew against the library's 320 ps, because the estimate fell 12% short on the 92 test enables of one ``scan_en`` branch (run 10). In run 8 one unbuffered 186 um M4 net from the combiner to the sample registers at the east edge cost 81 ps on the worst setup path.
 - Repair buffer sizes. Placement sizes its electrical and setup repair buffers on placement wires and ideal clocks (6,293 buffers, about 1,100 um2 in run 12). At global route, after the hold repair, every such buffer whose paths keep 25 ps of setup slack steps down one size, all at once, in up to four rounds. The swapped nets are routed incrementally and estimated again, and a buffer whose paths then fall below 25 ps, or with a pin over 256 ps of slew, takes its size back and stays. The global-route estimate read the worst path 31.7 ps below sign-off in run 12, which covers the margin. Each buffer keeps its threshold voltage, so the SLVT share does not grow. The step comes last in the stage because after its swaps every resizer command of the session stops (EST-0104), whether the cells are swapped by ``replace_cell`` or in the database, and a smaller buffer slows its own paths, so hold loses nothing there.
 - Detailed route. Global route (``flow/grt.tcl``, ``5_1_grt.odb``) and detailed route (``flow/droute.tcl``, ``5_2_route.odb``) are stages of their own, so that a detailed route that is stopped starts again from the global-route database.
-- ECO. The stage runs in three sessions. ``flow/eco.tcl`` times the routed database with its own extraction (OpenRCX, the platform's rules) and the functional constraints with ``scan_en`` free, decides the flavor swaps and writes them to a list. Extraction drops the router's patches for minimum area and via enclosure, so this session saves no database. ``flow/eco_apply.tcl`` reads the routed database again, applies the swaps and saves it. Between the two, ``flow/eco_shift.tcl`` times the swapped block in ``shift`` at FF and lists the pins that need a hold buffer. The steps from the shift-mode buffers on add cells and route them again in the second session, on the first session's parasitics (``ECO_NEW_CELLS`` = 1). Ahead of the route, pin access is computed again, and a net on a pin left without an access point loses its wires. A route that still stops at a pin without an access point (DRT-1231, as in a trial on run 10 and in run 13) fails the session. The make rule reads the pin from the session's log, since the error itself names none, and starts the session again with that pin's net unrouted as well, up to three attempts. In order:
+- ECO. The stage runs in three sessions, and a fourth stage follows it (below). ``flow/eco.tcl`` times the routed database with its own extraction (OpenRCX, the platform's rules) and the functional constraints with ``scan_en`` free, decides the flavor swaps and writes them to a list. Extraction drops the router's patches for minimum area and via enclosure, so this session saves no database. ``flow/eco_apply.tcl`` reads the routed database again, applies the swaps and saves it. Between the two, ``flow/eco_shift.tcl`` times the swapped block in ``shift`` at FF and lists the pins that need a hold buffer. The steps from the shift-mode buffers on add cells and route them again in the second session, on the first session's parasitics (``ECO_NEW_CELLS`` = 1). Ahead of the route, pin access is computed again, and a net on a pin left without an access point loses its wires. A route that still stops at a pin without an access point (DRT-1231, as in a trial on run 10 and in run 13) fails the session. The make rule reads the pin from the session's log, since the error itself names none, and starts the session again with that pin's net unrouted as well, up to three attempts. In order:
 
   - Insertion delay. The core tree brings its leaves up to a common latency with delay cells, and at global route in run 9 the latest ``core_clk`` registers stood at 351.5 ps against the 350 ps target. On every leaf whose latest sink is later than 345 ps, the delay cells ahead of it take the SLVT flavor one at a time, while the setup slack at the leaf's inputs covers the time the capture loses. The first cell of a chain keeps its flavor, because a swap leaves the nets on the cell without parasitics in the timer until they are read again, and that cell's input is the branch net that other leaves share.
   - Registers at setup misses. The scan flops at both ends of every path with less than 5 ps of setup slack take the SLVT flavor. Synthesis bars scan flops from repair, so the sizing repair never reaches them. On run 9's global-route database this moved ``smp_data[53]_reg`` from -26.5 to -16.4 ps.
@@ -572,6 +572,8 @@ The flow repairs in functional mode at placement, after the tree and at global r
   - Legalization with every unchanged cell locked, then the router redraws every net on a new, resized or moved cell. Cells that only changed flavor keep their wires.
 
   Anything larger goes back to its stage.
+
+- Setup after the new cells. The new cells and their route come after the first session's flavor swaps, and they can cost setup: in run 13 the routed block read -6.93 ps, +1.48 ps after the swaps and -14.59 ps after the new cells, at ``smp_data[6]`` and ``smp_data[41]``, the two output registers that had taken a repeater, and sign-off read -14.6 and -5.4 ps at the same two. A session of its own (``flow/eco_setup.tcl``) times the ECO database on the parasitics that the ECO extracted after its route, which are the same wires. Along every path with less than 5 ps of setup slack, the two slowest cells of the data path whose flavor is LVT or RVT take SLVT, where every path through the cell keeps 20 ps of hold slack. Clock cells and gates keep their flavor. The flavor has the same footprint and pins, so the wires stay as the router left them. The session extracts nothing, so its database keeps the router's patches. On run 13's ECO database one round swapped four cells and left setup at +5.36 ps, with hold unchanged at +5.09 ps.
 
 Hold margins
 ~~~~~~~~~~~~

@@ -114,3 +114,10 @@ ECO_SHIFT_HOLD_LIMIT ?= 3
 # A listed pin takes its shift-mode hold buffer only with this much functional setup slack (ps): the buffer's
 # delay at SS (about 20 ps with its wire), the skew margin and 10 ps of the new wire's estimate.
 ECO_SHIFT_SETUP_ROOM ?= 40
+# Setup after the new cells (flow/eco_setup.tcl): paths below this slack on the ECO's own extraction, which
+# read the two misses of run 13 within 0.1 ps of sign-off (ps), the slowest cells of each path that take SLVT,
+# and the hold slack that every path through such a cell keeps (ps): a swap from RVT takes up to about a third
+# of a cell's delay, under 10 ps at FF, on top of the ECO's hold margin.
+ECO_SETUP_MARGIN    ?= 5
+ECO_SETUP_CELLS     ?= 2
+ECO_SETUP_HOLD_ROOM ?= 20

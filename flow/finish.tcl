@@ -1,5 +1,5 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
-load_stage $::env(RESULTS)/5_3_eco.odb
+load_stage $::env(RESULTS)/5_4_eco_setup.odb
 
 # Reports are made with the constraints as sign-off reads them, scan_en held.
 set ::clock_tree_built 1
