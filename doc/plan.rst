@@ -556,7 +556,7 @@ The flow repairs in functional mode at placement, after the tree and at global r
 - Tie cells. Synthesis maps each constant to one tie cell, and electrical repair leaves constant nets alone. One TIEHIx1 fed 48 set and data pins of the lane reset synchronizers over the die, at up to 383 ps of slew in run 8. The placement stage gives each load a tie of its own (``repair_tie_fanout``).
 - Shift-mode hold, capture paths. In ``shift`` sign-off holds ``scan_en`` and still checks every D pin, and with the roots muxed these pins carry the capture cycle, so core-to-ring paths missed hold by 170.8 ps in run 8. OpenSTA drops the path through the ring node's answer mux and the clocks behind every gate once ``scan_en`` is held, so the shift-mode session frees ``scan_en`` as the functional sessions do. Its buffers are marked don't-touch, so that the functional repairs after it leave them in place.
 - Long wires and wide nets. ``repair_design`` at global route buffers every signal wire longer than 100 um, and works to 256 ps of slew against the library's 320 ps, because the estimate fell 12% short on the 92 test enables of one ``scan_en`` branch (run 10). In run 8 one unbuffered 186 um M4 net from the combiner to the sample registers at the east edge cost 81 ps on the worst setup path.
-- Repair buffer sizes. Placement sizes its electrical and setup repair buffers on placement wires and ideal clocks (6,293 buffers, about 1,100 um2 in run 12). At global route, after the hold repair, every such buffer whose paths keep 25 ps of setup slack steps down one size, all at once, in up to four rounds. The swapped nets are routed incrementally and estimated again, and a buffer whose paths then fall below 25 ps, or with a pin over 256 ps of slew, takes its size back and stays. The global-route estimate read the worst path 31.7 ps below sign-off in run 12, which covers the margin. Each buffer keeps its threshold voltage, so the SLVT share does not grow. The step comes last in the stage because after its swaps every resizer command of the session stops (EST-0104), whether the cells are swapped by ``replace_cell`` or in the database, and a smaller buffer slows its own paths, so hold loses nothing there.
+- Repair buffer sizes. Placement sizes its electrical and setup repair buffers on placement wires and ideal clocks (6,293 buffers, about 1,100 um2 in run 12). At global route, after the hold repair, every such buffer whose paths keep 25 ps of setup slack steps down one size, all at once, in up to four rounds. The swapped nets are routed incrementally and estimated again, and a buffer whose paths then fall below 25 ps, or with a pin over 256 ps of slew, takes its size back and stays. The global-route estimate read the worst path 31.7 ps below sign-off in run 12, which covers the margin. Each buffer keeps its threshold voltage, so the SLVT share does not grow. Placement also buffers the clock nets ahead of the tree, and the tree is balanced through those buffers, so buffers in the clock network keep their size: in run 13 the step took three ``core_clk`` trunk buffers down a size or two (``wire5974``, ``wire5984``, ``wire5986``), because a clock pin has no setup slack of its own, and the final clock report read 86.0 ps of skew at SS against 43.6 ps at the tree stage. The step comes last in the stage because after its swaps every resizer command of the session stops (EST-0104), whether the cells are swapped by ``replace_cell`` or in the database, and a smaller buffer slows its own paths, so hold loses nothing there.
 - Detailed route. Global route (``flow/grt.tcl``, ``5_1_grt.odb``) and detailed route (``flow/droute.tcl``, ``5_2_route.odb``) are stages of their own, so that a detailed route that is stopped starts again from the global-route database.
 - ECO. The stage runs in three sessions, and a fourth stage follows it (below). ``flow/eco.tcl`` times the routed database with its own extraction (OpenRCX, the platform's rules) and the functional constraints with ``scan_en`` free, decides the flavor swaps and writes them to a list. Extraction drops the router's patches for minimum area and via enclosure, so this session saves no database. ``flow/eco_apply.tcl`` reads the routed database again, applies the swaps and saves it. Between the two, ``flow/eco_shift.tcl`` times the swapped block in ``shift`` at FF and lists the pins that need a hold buffer. The steps from the shift-mode buffers on add cells and route them again in the second session, on the first session's parasitics (``ECO_NEW_CELLS`` = 1). Ahead of the route, pin access is computed again, and a net on a pin left without an access point loses its wires. A route that still stops at a pin without an access point (DRT-1231, as in a trial on run 10 and in run 13) fails the session. The make rule reads the pin from the session's log, since the error itself names none, and starts the session again with that pin's net unrouted as well, up to three attempts. In order:
 

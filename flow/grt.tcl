@@ -86,17 +86,28 @@ proc repair_buffers_width {names} {
   return $width
 }
 
+# Placement also buffers the clock nets, ahead of the tree, and the tree is balanced through those buffers. A
+# clock pin has no setup slack of its own, so in run 13 the step took three of the core_clk trunk's buffers
+# down (wire5974 BUFx4f to BUFx2, wire5984 BUFx12f to BUFx6f, wire5986 BUFx6f to BUFx2), and the final
+# clock report read 86.0 ps of skew at SS, where the tree stage had left 43.6 ps. Buffers in the clock
+# network keep their size.
 set repair_buffers {}
 set open {}
+set clock_buffers 0
 foreach inst [$block getInsts] {
   if {![regexp {^(load_slew|wire|rebuffer|split)[0-9]+$} [$inst getName]] || [$inst isDoNotTouch]} continue
   if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> size]} continue
+  if {[sta::is_clock [get_pins [string map {\\ {}} [$inst getName]]/Y]]} {
+    incr clock_buffers
+    continue
+  }
   lappend repair_buffers [$inst getName]
   if {[lsearch $sizes $size] > 0} {
     lappend open [$inst getName]
   }
 }
 set width_before [repair_buffers_width $repair_buffers]
+puts "Buffer sizes: $clock_buffers repair buffers in the clock network keep their size"
 
 proc worst_slew {name} {
   set output [get_pins $name/Y]
