@@ -239,6 +239,39 @@ A first clean ``make signoff`` of ``584e561`` was stopped in its global route wh
    * - ECO route, first attempt
      - 539, 267, 261 and 0 violations, peak 47.4 GB
      - 526 and 266 violations, then ``[ERROR DRT-1231] Pin gen_stream\[0\].u_regenerator.sample_held\[19\]_reg/SI does not have access point``, peak 46.9 GB
+   * - ECO route, second attempt
+     - (not needed)
+     - with the net ``_007957_`` of that pin unrouted as well: 513, 266, 271, 4 and 0 violations, 28 min 43 s, peak 46.9 GB
+   * - ECO, flow's extraction, SS: routed, after the flavor swaps, after the new cells
+     - setup -12.69, +6.07 and +6.07 ps; hold -4.18, -4.18 and +5.02 ps
+     - setup -6.93, +1.48 and -14.59 ps; hold -11.39, -11.39 and +5.09 ps
+   * - final design area (``make check-floorplan-final``)
+     - 58.93%, fail
+     - 47,603 um2, 57.93%, pass
+   * - sign-off
+     - SIGNOFF PASS, 28 checks passed (with run 11's pending row removed)
+     - SIGNOFF FAIL, 26 passed, failed: ``slack`` (setup in ``func`` at SS: -14.6 ps at ``smp_data[6]``, -5.4 ps at ``smp_data[41]``, 2 of 37,632 endpoints)
+   * - hold in ``func`` and ``shift``, SS, TT, FF (sign-off)
+     - +14.9, +12.2, +5.2 ps; +15.3, +12.2, +5.43 ps
+     - +20.8, +10.7, +3.6 ps; +3.4, +7.1, +5.4 ps
+   * - workload power, clock share (sign-off)
+     - 89.47 mW, clock 22.8 mW
+     - 79.44 mW, clock 13.2 mW
+   * - IR drop, worse rail (sign-off)
+     - 2.21%
+     - 2.10% (14.7 mV)
+   * - ``core_clk`` in the clock report, SS (FF)
+     - 268.0 to 338.1 ps, skew 70.1 ps (28.7 ps)
+     - 263.1 to 349.1 ps, skew 86.0 ps, fail (182.8 to 220.6 ps, 37.8 ps)
+   * - sign-off's ``clock_skew_ns``, ``port_skew_ns``
+     - 86.0 ps, 38.6 ps
+     - 103.6 ps, 39.1 ps
+   * - Gray pointer buses, worst path and spread, SS (FF)
+     - 207.6 and 23.3 ps (99.4 and 10.9 ps)
+     - 190.4 and 21.8 ps (92.6 and 10.0 ps)
+   * - wire, own checks
+     - 732,767 um; 20 passed and 1 listed as pending
+     - 727,359 um; 19 passed, 2 failed (``signoff``, ``clock-report``): the scan check, both reset checks, the Gray report, the floorplan check, the hand-off read-back and every bad-input case passed
 
 .. code-block:: text
 
@@ -257,9 +290,26 @@ The ECO's retry did not start. The make rule was to start a second attempt with 
 
 The sign-off script's next step then built the ECO stage again from its first session. ``079b90a`` makes the rule take the pins from the failed attempt's log, and the next attempt unroutes their nets. That rebuild was stopped, the checkout was moved to ``079b90a``, and ``make signoff`` went on in the same folder from the ECO stage, which the change reaches (its stamp hashes ``flow/eco_apply.tcl``). No earlier stage's input changed.
 
+The retry worked on the second build of the ECO stage. The first attempt stopped at the same pin, the make rule took it from the log (``ECO: gen_stream\[0\].u_regenerator.sample_held\[19\]_reg/SI had no access point, its net _007957_ is routed again``), and the second attempt routed clean.
+
+Two misses
+----------
+
+Utilization met its bound at 57.93%, and the block met every other target except two, both found in the final block.
+
+- Setup. The ECO's first session closed setup by flavor (+1.48 ps), and its new cells came after: two repeaters, on the 81 um last nets of ``smp_data[6]`` and ``smp_data[41]``, and 100 shift-mode hold buffers. The flow's extraction read -14.59 ps after them, and sign-off read -14.6 ps at the same register. In sign-off's path the last net is now ``wire412`` (BUFx12f) to the repeater (BUFx12f, 34.4 ps) to the register: the repeater cost more than the half wire it saved, since the net already had a strong driver. ``a9d62b0`` adds a stage after the ECO (``flow/eco_setup.tcl``) that times the ECO database on the ECO's own extraction and gives SLVT to the two slowest LVT or RVT cells of each path below 5 ps, where 20 ps of hold stays. On run 13's ECO database it swapped four cells in one round and read +5.36 ps, hold unchanged at +5.09 ps (flow's extraction; that database was not signed off). The repeater rule itself was left as it is.
+- Skew. The clock report read 86.0 ps for ``core_clk`` at SS, where the tree stage had left 43.6 ps (run 12: 43.1 and 70.1 ps). Placement puts repair buffers on the clock nets ahead of the tree, and the tree is balanced through them. The buffer-size step at global route took three of them down, because a clock pin has no setup slack of its own to stop it: ``wire5974`` BUFx4f to BUFx2, ``wire5984`` BUFx12f to BUFx6f and ``wire5986`` BUFx6f to BUFx2, against the tree-stage database. Of the cells that drive nets marked as clock nets in the database, and of the 13 repair buffers that the timer finds in the clock network of the final block, no other changed size between the tree stage and the final block; some moved by legalization. ``e5dbb50`` keeps every buffer of the clock network out of the step (8 on the tree-stage database, found by the timer's clock network).
+
+The smaller clock trunk also cut clock power: 13.2 mW against run 12's 22.8 mW, of 79.44 mW in all against 89.47 mW. Some of that saving may go with the fix; run 14 will give the figure.
+
+Run 14
+------
+
+Run 14 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of ``e5dbb50``, on 12 threads, in a new build folder that holds copies of run 13's stage results and stamps up to the tree stage. Those stages' inputs are the same files in ``e5dbb50`` as in ``6d8a9b4``, so their stamps match and the run starts at global route. It was in its global route when this record was written.
+
 Not run
 -------
 
-- The run's ECO (again from its first session, at ``079b90a``), hand-off views, sign-off and own checks had not finished when this record was written, so there is no final utilization, sign-off, skew, Gray, power or IR figure of run 13 here.
-- ``make area-breakdown`` has not been run on run 13.
+- Run 14 had not finished, so no figure of it is here.
+- The ECO setup stage has not yet been through sign-off; its figures above are the flow's own extraction on run 13's ECO database.
 - The gate copies were left at 20 sinks within 30 um, and the long scan links were not stitched again.

@@ -189,13 +189,23 @@ Every run that decided something, in order. Timing is at the slow corner (SS, 0.
      - r13-area-recovery.rst
    * - run 13, clean checkout, area recovery
      - ``3310ce2`` to ``079b90a``
-     - detailed route, 0 violations (ECO running again after a retry fault)
-     - -23.9 (global route)
-     - -0.10 (global route)
-     - +7.8 (global route)
+     - sign-off: SIGNOFF FAIL on setup only (26 passed); own checks 19 passed, clock report failed (``core_clk`` skew 86.0 ps)
+     - -14.6
+     - -0.020
+     - +3.4
      - none
-     - 0 in the router
-     - 47,593 um2, 57.92% at global route
+     - 0
+     - 18,632 um2 of cells, 57.93%
+     - r13-area-recovery.rst
+   * - run 14, clock trunk kept, setup by flavor after the ECO
+     - ``e5dbb50``
+     - global route (running), from run 13's tree stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - r13-area-recovery.rst
 
 Report excerpts of the placements are in ``place-first-rtl.txt`` and ``place-repair.txt``, with their pictures. ``place.png`` is the picture of the latest placement.

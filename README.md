@@ -8,7 +8,7 @@ This is **release 1.0**, commit `849ca52`, whose README, integration notes, `run
 
 Every figure below is from run 12 (`runs/r12-shift-hold-eco.rst`), a `make signoff` on a clean checkout, on 12 threads, with every stage built from the inputs of `64fc82a` (the checkout was moved from `1335c4b` to `64fc82a` before the ECO stage, the first that those commits change). The run's `signoff` gave SIGNOFF FAIL with 26 checks passed: its one failure was the pending row of run 11's shift-mode hold miss, under which nothing failed any more. With that row removed (`c50fb25`), `signoff run signoff/crsic.toml --release` on the same build gave SIGNOFF PASS with 28 checks passed. Utilization is 58.93% against the 58% bound.
 
-**Since release 1.0** the flow on `main` shares the clock tree's delay chains at branch inputs, sets its hold margins from the measured error of each stage's estimate, steps placement's repair buffers down a size at global route, and writes the hand-off models without counting the output load twice (`runs/r13-area-recovery.rst`). Run 13, a clean `make signoff` of that flow, had finished its detailed route and was in the ECO stage, built again after a fault in its route retry, when this README was written, and none of its figures are in the table below.
+**Since release 1.0** the flow on `main` shares the clock tree's delay chains at branch inputs, sets its hold margins from the measured error of each stage's estimate, steps placement's repair buffers down a size at global route (clock-network buffers excepted), mends setup by flavor after the ECO's new cells, and writes the hand-off models without counting the output load twice (`runs/r13-area-recovery.rst`). Run 13, a clean `make signoff` of that flow before the last two changes, ended at 57.93% utilization, inside the 58% bound, with 79.4 mW of workload power (clock 13.2 mW), but sign-off failed on setup (-14.6 ps at `smp_data[6]`, after the ECO's repeater) and the clock report on `core_clk` skew (86.0 ps, after the buffer-size step shrank three clock-trunk buffers). `a9d62b0` and `e5dbb50` fix both causes. Run 14 of `e5dbb50` was running when this README was written, and none of the figures of runs 13 and 14 are in the table below, which stays release 1.0's.
 
 **RTL freeze**: the RTL is frozen as of `876c9a0` and unchanged since. Synthesis gives 118,328 cells and 16,923.4 um2 of cell area (ABC's buffers removed), the macros take 28,651.9 um2, the core is 321.03 x 255.96 um in a die of 325.35 x 260.28 um (1.25:1), and utilization is 55.85% at the floorplan. From now on an RTL change needs a reason from a report, a review or a failing test. The cell count is far above the plan's 51,000 at every value of `STREAMS`. The block keeps `STREAMS` = 4, because the plan's nine SRAMs, its floorplan and the four-stream workload need it; most of the cells are in the four regenerators (two complex multipliers, a phase multiplier and two sine tables each, about 25,000 cells).
 
@@ -60,7 +60,7 @@ The macros have a typical-only Liberty view, which sign-off derates by 10%, so e
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, mutants and coverage, the bench's failure on bad case folders, the flow through placement with the early sign-off and the floorplan check, and the own checks' failures on bad inputs |
 | `make signoff` | from a clean checkout to GDS and the hand-off views, the whole `signoff` run and every own check, with their failures on bad inputs; the own checks run beside the sign-off command. It takes about 3.5 hours on 12 threads, the default (`NUM_CORES`), with which every released figure was made; the detailed route depends on the thread count |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages; each reruns only when the content of its inputs changes. `grt` is global route with its repairs, `route` the detailed route. `eco` repairs the routed database by cell flavor (threshold voltage of late clock leaves, of registers at setup misses, of drivers over the slew limit and of cells on hold misses) and applies the swaps to the routed wires as the router left them; then adds the shift-mode hold buffers that a session of its own finds at FF, and the slew and hold buffers that flavors cannot give, and routes their nets again (`ECO_NEW_CELLS`), with up to three attempts where the router stops at a pin without an access point |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages; each reruns only when the content of its inputs changes. `grt` is global route with its repairs, `route` the detailed route. `eco` repairs the routed database by cell flavor (threshold voltage of late clock leaves, of registers at setup misses, of drivers over the slew limit and of cells on hold misses) and applies the swaps to the routed wires as the router left them; then adds the shift-mode hold buffers that a session of its own finds at FF, and the slew and hold buffers that flavors cannot give, and routes their nets again (`ECO_NEW_CELLS`), with up to three attempts where the router stops at a pin without an access point. Last, a session of its own times the ECO database on the ECO's extraction and gives SLVT to the slowest cells of any path still short of 5 ps of setup |
 | `make handoff` | the hand-off views in `build/flow/handoff` (GDS, abstract, netlist, SPEF, a Liberty model and a stand-alone SDC per mode and corner, Gray reports), each read back once by the tool that uses it; `doc/integration.rst` describes them |
 | `make scan-check` | shifts zeros, ones and a random pattern through all eight chains of the final netlist |
 | `make reset-check`, `make reset-check-final` | four-state reset simulation (Icarus) of the synthesized or final netlist: no control output unknown after reset |
