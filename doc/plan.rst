@@ -448,7 +448,7 @@ Core tree
 - Three branch levels group the leaves and gate copies on the root, at most 12 within 60 um (BUFx12), 8 within 150 um and 6 within 400 um (BUFx16f).
 - ``repair_clock_nets`` repeats every clock wire longer than 100 um. The resizer's own limit follows the slew limit and left 200 um spans that cost 70 ps each.
 - Chains of BUFx4 (25 ps a stage at SS) lift each leaf's mean arrival to the 99th percentile of all leaves. A leaf's count is the rounded number of steps it lies below that target. Where every leaf below a branch or repeater needs some steps, those steps go once at that buffer's input, from the root down, so that the early region near the port shares its chains high in the tree. A second pass times the tree again and adds steps at any leaf still half a step or more below the target, because a chain that drives a branch buffer gives a slightly different step. On run 12's placement this takes 388 shared and 262 leaf buffers where one chain at each leaf took 4,439, with 43.6 ps of skew against 43.1.
-- The tree stage keeps its skew to about 45 ps because the routed block adds about 27 ps (run 12: 43.1 ps at the tree stage, 70.1 ps in the final clock report), and the specification allows 80 ps.
+- The tree stage keeps its skew to about 45 ps because the routed block adds about 27 ps (run 12: 43.1 ps at the tree stage, 70.1 ps in the final clock report), and the specification allows 80 ps. Part of that growth was the stage's own estimate: the repeaters that ``repair_clock_nets`` puts on the trunks drive nets of the signal type, which the estimate times with the signal wires' RC, while global routing marks them as clock nets and routes them on the clock layers. In run 13 the trunk's long spans to the far side read 11 to 20 ps faster each at global route than at the tree stage, the far leaves came 29 ps earlier against 12 ps on the near side, and the ``core_clk`` skew of the clock report went from 45.8 ps at the tree stage to 60.7 ps at global route and 86.0 ps in the routed block. The tree stage now marks every net of the clock network as a clock net before the balance.
 - Each SRAM is balanced by the same step to the flops that register its outputs, since its clock pin is a leaf of its own.
 
 The lane and ring trees come from ``clock_tree_synthesis`` with BUFx8, BUFx12 and BUFx16f in clusters of 30 within 40 um, while ``core_clk`` is removed from the constraints.
@@ -556,7 +556,7 @@ The flow repairs in functional mode at placement, after the tree and at global r
 - Tie cells. Synthesis maps each constant to one tie cell, and electrical repair leaves constant nets alone. One TIEHIx1 fed 48 set and data pins of the lane reset synchronizers over the die, at up to 383 ps of slew in run 8. The placement stage gives each load a tie of its own (``repair_tie_fanout``).
 - Shift-mode hold, capture paths. In ``shift`` sign-off holds ``scan_en`` and still checks every D pin, and with the roots muxed these pins carry the capture cycle, so core-to-ring paths missed hold by 170.8 ps in run 8. OpenSTA drops the path through the ring node's answer mux and the clocks behind every gate once ``scan_en`` is held, so the shift-mode session frees ``scan_en`` as the functional sessions do. Its buffers are marked don't-touch, so that the functional repairs after it leave them in place.
 - Long wires and wide nets. ``repair_design`` at global route buffers every signal wire longer than 100 um, and works to 256 ps of slew against the library's 320 ps, because the estimate fell 12% short on the 92 test enables of one ``scan_en`` branch (run 10). In run 8 one unbuffered 186 um M4 net from the combiner to the sample registers at the east edge cost 81 ps on the worst setup path.
-- Repair buffer sizes. Placement sizes its electrical and setup repair buffers on placement wires and ideal clocks (6,293 buffers, about 1,100 um2 in run 12). At global route, after the hold repair, every such buffer whose paths keep 25 ps of setup slack steps down one size, all at once, in up to four rounds. The swapped nets are routed incrementally and estimated again, and a buffer whose paths then fall below 25 ps, or with a pin over 256 ps of slew, takes its size back and stays. The global-route estimate read the worst path 31.7 ps below sign-off in run 12, which covers the margin. Each buffer keeps its threshold voltage, so the SLVT share does not grow. Placement also buffers the clock nets ahead of the tree, and the tree is balanced through those buffers, so buffers in the clock network keep their size: in run 13 the step took three ``core_clk`` trunk buffers down a size or two (``wire5974``, ``wire5984``, ``wire5986``), because a clock pin has no setup slack of its own, and the final clock report read 86.0 ps of skew at SS against 43.6 ps at the tree stage. The step comes last in the stage because after its swaps every resizer command of the session stops (EST-0104), whether the cells are swapped by ``replace_cell`` or in the database, and a smaller buffer slows its own paths, so hold loses nothing there.
+- Repair buffer sizes. Placement sizes its electrical and setup repair buffers on placement wires and ideal clocks (6,293 buffers, about 1,100 um2 in run 12). At global route, after the hold repair, every such buffer whose paths keep 25 ps of setup slack steps down one size, all at once, in up to four rounds. The swapped nets are routed incrementally and estimated again, and a buffer whose paths then fall below 25 ps, or with a pin over 256 ps of slew, takes its size back and stays. The global-route estimate read the worst path 31.7 ps below sign-off in run 12, which covers the margin. Each buffer keeps its threshold voltage, so the SLVT share does not grow. The tree stage's own repeaters on the clock trunks carry names of the same kind, and buffers in the clock network keep their size: in run 13 the step took three of them down a size or two (``wire5974``, ``wire5984``, ``wire5986``), because a clock pin has no setup slack of its own. They drive the lane and ring clock trunks, which shift mode hangs on ``core_clk``. The step comes last in the stage because after its swaps every resizer command of the session stops (EST-0104), whether the cells are swapped by ``replace_cell`` or in the database, and a smaller buffer slows its own paths, so hold loses nothing there.
 - Detailed route. Global route (``flow/grt.tcl``, ``5_1_grt.odb``) and detailed route (``flow/droute.tcl``, ``5_2_route.odb``) are stages of their own, so that a detailed route that is stopped starts again from the global-route database.
 - ECO. The stage runs in three sessions, and a fourth stage follows it (below). ``flow/eco.tcl`` times the routed database with its own extraction (OpenRCX, the platform's rules) and the functional constraints with ``scan_en`` free, decides the flavor swaps and writes them to a list. Extraction drops the router's patches for minimum area and via enclosure, so this session saves no database. ``flow/eco_apply.tcl`` reads the routed database again, applies the swaps and saves it. Between the two, ``flow/eco_shift.tcl`` times the swapped block in ``shift`` at FF and lists the pins that need a hold buffer. The steps from the shift-mode buffers on add cells and route them again in the second session, on the first session's parasitics (``ECO_NEW_CELLS`` = 1). Ahead of the route, pin access is computed again, and a net on a pin left without an access point loses its wires. A route that still stops at a pin without an access point (DRT-1231, as in a trial on run 10 and in run 13) fails the session. The make rule reads the pin from the session's log, since the error itself names none, and starts the session again with that pin's net unrouted as well, up to three attempts. In order:
 

@@ -86,11 +86,10 @@ proc repair_buffers_width {names} {
   return $width
 }
 
-# Placement also buffers the clock nets, ahead of the tree, and the tree is balanced through those buffers. A
-# clock pin has no setup slack of its own, so in run 13 the step took three of the core_clk trunk's buffers
-# down (wire5974 BUFx4f to BUFx2, wire5984 BUFx12f to BUFx6f, wire5986 BUFx6f to BUFx2), and the final
-# clock report read 86.0 ps of skew at SS, where the tree stage had left 43.6 ps. Buffers in the clock
-# network keep their size.
+# The tree stage's repeaters on the clock trunks (repair_clock_nets) carry the same names as placement's
+# repair buffers. A clock pin has no setup slack of its own, so in run 13 the step took three of them down
+# (wire5974 BUFx4f to BUFx2, wire5984 BUFx12f to BUFx6f, wire5986 BUFx6f to BUFx2). They drive the lane and
+# ring clock trunks (758 sinks), which shift mode hangs on core_clk. Buffers in the clock network keep their size.
 set repair_buffers {}
 set open {}
 set clock_buffers 0
