@@ -308,7 +308,7 @@ detailed_placement
 
 # The repeaters drive nets of the signal type, which the estimate times with the signal wires' RC and not
 # the clock's M5. Global routing marks every net of the clock network as a clock net, and the router puts
-# them on the clock layers. In run 13 the trunk's three long spans to the far side read 11 to 20 ps faster
+# them on the clock layers. In run 13 the trunk's three long spans to the far side read 4 to 12 ps faster
 # each at global route than here, so its leaves came 29 ps earlier against 12 ps on the near side, and the
 # skew that this stage balanced to 45.8 ps (clock report, SS) read 60.7 ps at global route and 86.0 ps in
 # the routed block. Every net of the clock network is marked here, before the balance.

@@ -298,18 +298,40 @@ Two misses
 Utilization met its bound at 57.93%, and the block met every other target except two, both found in the final block.
 
 - Setup. The ECO's first session closed setup by flavor (+1.48 ps), and its new cells came after: two repeaters, on the 81 um last nets of ``smp_data[6]`` and ``smp_data[41]``, and 100 shift-mode hold buffers. The flow's extraction read -14.59 ps after them, and sign-off read -14.6 ps at the same register. In sign-off's path the last net is now ``wire412`` (BUFx12f) to the repeater (BUFx12f, 34.4 ps) to the register: the repeater cost more than the half wire it saved, since the net already had a strong driver. ``a9d62b0`` adds a stage after the ECO (``flow/eco_setup.tcl``) that times the ECO database on the ECO's own extraction and gives SLVT to the two slowest LVT or RVT cells of each path below 5 ps, where 20 ps of hold stays. On run 13's ECO database it swapped four cells in one round and read +5.36 ps, hold unchanged at +5.09 ps (flow's extraction; that database was not signed off). The repeater rule itself was left as it is.
-- Skew. The clock report read 86.0 ps for ``core_clk`` at SS, where the tree stage had left 43.6 ps (run 12: 43.1 and 70.1 ps). Placement puts repair buffers on the clock nets ahead of the tree, and the tree is balanced through them. The buffer-size step at global route took three of them down, because a clock pin has no setup slack of its own to stop it: ``wire5974`` BUFx4f to BUFx2, ``wire5984`` BUFx12f to BUFx6f and ``wire5986`` BUFx6f to BUFx2, against the tree-stage database. Of the cells that drive nets marked as clock nets in the database, and of the 13 repair buffers that the timer finds in the clock network of the final block, no other changed size between the tree stage and the final block; some moved by legalization. ``e5dbb50`` keeps every buffer of the clock network out of the step (8 on the tree-stage database, found by the timer's clock network).
+- Skew. The clock report read 86.0 ps for ``core_clk`` at SS, where the tree stage had left 43.6 ps (run 12: 43.1 and 70.1 ps). The same report on the stage databases, all with the placement estimate and the clock wires at M5's RC, gives:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ``core_clk``, SS, clock report
+       - Run 12
+       - Run 13
+     * - tree stage (``4_1_tree``, ``4_cts``)
+       - 323.0 to 368.3 ps, skew 45.3 ps
+       - 325.0 to 370.7 ps, skew 45.8 ps
+     * - global route (``5_1_grt``)
+       - 292.9 to 342.4 ps, skew 49.6 ps
+       - 295.8 to 356.5 ps, skew 60.7 ps
+     * - routed block (with its SPEF)
+       - 268.0 to 338.1 ps, skew 70.1 ps
+       - 263.1 to 349.1 ps, skew 86.0 ps
+
+  Between the tree stage and global route, the arrival at the trunk's branch buffers on the far side (behind ``wire5978``) fell by 31 ps, on the same cells at the same places, while the near side (behind ``wire5981``, where the latest leaves hang on the shared chains) fell by 4 to 12 ps. The three spans of the far trunk, from ``wire5978`` to ``wire5976`` to ``max_length5975`` to ``clock_branch_380``, read 11, 4 and 12 ps faster each, with the cells in them. Their nets come from the tree stage's ``repair_clock_nets`` with the signal type, so the tree stage's estimate timed them with the signal wires' RC; global routing marks them as clock nets (``getSigType`` SIGNAL in ``4_cts``, CLOCK in ``5_1_grt``), and they are then estimated, and routed, as clock wires. The balance was set on the slower figure. In run 12 the latest leaves carried their chains at the leaves; in run 13 they carry them on the near trunk (four shared cells at ``clock_branch_374``, one at ``clock_branch_345``, one at the leaf), which the change of estimate hardly moves, so the far side's gain became skew. ``eb1ef8e`` marks every net of the clock network as a clock net before the balance.
+
+  The buffer-size step at global route had also taken three of the trunk's repeaters down, because a clock pin has no setup slack of its own: ``wire5974`` BUFx4f to BUFx2, ``wire5984`` BUFx12f to BUFx6f and ``wire5986`` BUFx6f to BUFx2. They drive the lane and ring trunks (90, 668 and 758 sinks), which the functional ``core_clk`` figure does not pass through, and which shift mode hangs on ``core_clk``: sign-off's ``clock_skew_ns``, which is ``core_clk`` in ``shift``, read 103.6 ps against run 12's 86.0 ps. ``e5dbb50`` keeps every buffer of the clock network out of the step.
 
 The smaller clock trunk also cut clock power: 13.2 mW against run 12's 22.8 mW, of 79.44 mW in all against 89.47 mW. Some of that saving may go with the fix; run 14 will give the figure.
 
-Run 14
-------
+Runs 14 and 15
+--------------
 
-Run 14 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of ``e5dbb50``, on 12 threads, in a new build folder that holds copies of run 13's stage results and stamps up to the tree stage. Those stages' inputs are the same files in ``e5dbb50`` as in ``6d8a9b4``, so their stamps match and the run starts at global route. It was in its global route when this record was written.
+Run 14 was ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of ``e5dbb50``, on 12 threads, in a new build folder that held copies of run 13's stage results and stamps up to the tree stage; those stages' inputs are the same files in ``e5dbb50`` as in ``6d8a9b4``, so the stamps matched and the run started at global route. Its global route kept the 8 clock-network buffers at their size and otherwise gave the same figures as run 13's (6,565 of 7,336 buffers stepped, 323.2 um2; WNS -23.92 ps, TNS -97.96 ps, hold +7.77 ps; 47,593 um2). The clock report on its global-route database gave the same ``core_clk`` figures as run 13's to 0.1 ps (295.8 to 356.5 ps, 60.7 ps), which is how the estimate above was found to be the cause. Run 14 was stopped in its detailed route.
+
+Run 15 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of ``eb1ef8e``, on 12 threads, in a new build folder with copies of run 13's results and stamps up to placement, so it starts at the tree stage.
 
 Not run
 -------
 
-- Run 14 had not finished, so no figure of it is here.
+- Run 15 had not finished when this record was written; its figures so far are below, if any.
 - The ECO setup stage has not yet been through sign-off; its figures above are the flow's own extraction on run 13's ECO database.
 - The gate copies were left at 20 sinks within 30 um, and the long scan links were not stitched again.
