@@ -327,7 +327,7 @@ Runs 14 and 15
 
 Run 14 was ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of ``e5dbb50``, on 12 threads, in a new build folder that held copies of run 13's stage results and stamps up to the tree stage; those stages' inputs are the same files in ``e5dbb50`` as in ``6d8a9b4``, so the stamps matched and the run started at global route. Its global route kept the 8 clock-network buffers at their size and otherwise gave the same figures as run 13's (6,565 of 7,336 buffers stepped, 323.2 um2; WNS -23.92 ps, TNS -97.96 ps, hold +7.77 ps; 47,593 um2). The clock report on its global-route database gave the same ``core_clk`` figures as run 13's to 0.1 ps (295.8 to 356.5 ps, 60.7 ps), which is how the estimate above was found to be the cause. Run 14 was stopped in its detailed route.
 
-Run 15 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of ``eb1ef8e``, on 12 threads, in a new build folder with copies of run 13's results and stamps up to placement, so it starts at the tree stage.
+Run 15 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of ``69d437d`` (``eb1ef8e`` with the comment's figures corrected; a first start on ``eb1ef8e`` was stopped in its tree stage for that), on 12 threads, in a new build folder with copies of run 13's results and stamps up to placement, so it starts at the tree stage.
 
 Not run
 -------

@@ -197,9 +197,19 @@ Every run that decided something, in order. Timing is at the slow corner (SS, 0.
      - 0
      - 18,632 um2 of cells, 57.93%
      - r13-area-recovery.rst
-   * - run 14, clock trunk kept, setup by flavor after the ECO
+   * - run 14, clock-network buffers kept at global route, setup by flavor after the ECO
      - ``e5dbb50``
-     - global route (running), from run 13's tree stage
+     - global route, from run 13's tree stage; stopped in detailed route, since its clock report at global route equalled run 13's
+     - -23.9 (global route)
+     - -0.10 (global route)
+     - +7.8 (global route)
+     - none
+     - not run
+     - 47,593 um2, 57.92% at global route
+     - r13-area-recovery.rst
+   * - run 15, clock nets marked before the balance
+     - ``69d437d``
+     - tree stage (running), from run 13's placement
      - 
      - 
      - 
