@@ -322,6 +322,72 @@ Utilization met its bound at 57.93%, and the block met every other target except
 
 The smaller clock trunk also cut clock power: 13.2 mW against run 12's 22.8 mW, of 79.44 mW in all against 89.47 mW. Some of that saving may go with the fix; run 14 will give the figure.
 
+Breakdown of run 13
+-------------------
+
+``make area-breakdown`` on run 13's build (the same script as for run 12; the ``6_final`` database was taken as built, ``make -o``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell area
+     - Utilization
+     - Run 12
+   * - placement (``3_place``)
+     - 17,911.8 um2
+     - 57.06%
+     - 57.06%
+   * - tree (``4_1_tree``): 650 delay cells 66.3 um2, 1,197 gate copies 366.5 um2
+     - 18,519.7 um2
+     - 57.80%
+     - 58.27%
+   * - tree repair (``4_cts``): 1,597 and 413 hold buffers, 146.5 um2
+     - 18,743.1 um2
+     - 58.07%
+     - 58.64%
+   * - global route (``5_1_grt``): 649 hold buffers 47.3 um2; repair buffers stepped down, -267.5 um2 net of the stage's new repair
+     - 18,621.5 um2
+     - 57.92%
+     - 58.92%
+   * - ECO (``5_3_eco``)
+     - 18,631.8 um2
+     - 57.93%
+     - 58.93%
+
+Hold at FF on the final block against each stage's own estimate (final slack less estimate), with the new margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage estimate
+     - Endpoints
+     - 1% quantile
+     - 5% quantile
+     - Median
+   * - tree, ``func``
+     - 989
+     - -5.4 ps
+     - -1.1 ps
+     - +4.0 ps
+   * - tree, ``shift``
+     - 84
+     - -2.5 ps
+     - -1.1 ps
+     - +5.3 ps
+   * - global route, scan inputs fed over 20 um
+     - 71
+     - -12.9 ps
+     - -8.9 ps
+     - +0.1 ps
+   * - global route, other endpoints
+     - 584
+     - -11.6 ps
+     - -7.9 ps
+     - -0.3 ps
+
+A hold buffer whose removal would leave every endpoint behind it at 8 ps or more: 377 of the tree stage's 1,597 (27.5 um2), 200 of the shift session's 413 (14.6 um2), 88 of global route's 649 (6.4 um2) and 9 of the ECO's 126, about 50 um2 in all against run 12's 129 um2. The balance cells left could share once more for about 31 um2 (633 to 327 cells by the same count). Neither was taken: utilization met its bound, and both would change the skew and hold that runs 14 and 15 are there to settle.
+
 Runs 14 and 15
 --------------
 
