@@ -346,7 +346,7 @@ Breakdown of run 13
      - 18,743.1 um2
      - 58.07%
      - 58.64%
-   * - global route (``5_1_grt``): 649 hold buffers 47.3 um2; repair buffers stepped down, -267.5 um2 net of the stage's new repair
+   * - global route (``5_1_grt``): 649 hold buffers 47.3 um2; 4,816 cells resized, -267.5 um2, most of them repair buffers a size down
      - 18,621.5 um2
      - 57.92%
      - 58.92%
