@@ -395,6 +395,29 @@ Run 14 was ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of ``e5dbb
 
 Run 15 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of ``69d437d`` (``eb1ef8e`` with the comment's figures corrected; a first start on ``eb1ef8e`` was stopped in its tree stage for that), on 12 threads, in a new build folder with copies of run 13's results and stamps up to placement, so it starts at the tree stage.
 
+Its tree stage marked 324 nets of the clock network as clock nets. Against run 13's tree stage on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Run 13
+     - Run 15
+   * - balance
+     - target 329.7 ps, 388 shared and 262 leaf delay cells
+     - target 301.2 ps, 445 shared and 219 leaf delay cells
+   * - ``core_clk``, SS, derates off (the stage's report)
+     - 309.5 to 353.1 ps, skew 43.6 ps
+     - 281.1 to 325.6 ps, skew 44.5 ps
+   * - ``core_clk``, SS, clock report on ``4_cts``
+     - 325.0 to 370.7 ps, skew 45.8 ps
+     - 295.2 to 341.9 ps, skew 46.7 ps
+   * - hold buffers, ``func`` and ``shift``
+     - 1,597 and 413
+     - 1,547 and 396
+
+The trunk now reads about 28 ps faster at this stage, as it did at run 13's global route.
+
 Not run
 -------
 
