@@ -418,6 +418,35 @@ Its tree stage marked 324 nets of the clock network as clock nets. Against run 1
 
 The trunk now reads about 28 ps faster at this stage, as it did at run 13's global route.
 
+At global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Run 13
+     - Run 15
+   * - ``core_clk``, SS, clock report on ``5_1_grt``
+     - 295.8 to 356.5 ps, skew 60.7 ps
+     - 295.2 to 341.9 ps, skew 46.7 ps, as at the tree stage
+   * - hold buffers
+     - 649 for 656 endpoints
+     - 691 for 716 endpoints
+   * - repair buffers stepped down
+     - 6,573 of 7,344, 323.4 um2
+     - 6,531 of 7,303 (8 clock-network buffers kept), 320.9 um2
+   * - setup, SS
+     - WNS -23.92 ps, TNS -98.0 ps
+     - WNS -43.23 ps, TNS -217.1 ps, worst at ``smp_data[53]``, ``[60]``, ``[59]`` (-43.2, -31.3, -30.9 ps)
+   * - hold
+     - +7.77 ps
+     - +8.62 ps
+   * - design area
+     - 47,593 um2, 57.92%
+     - 47,591 um2, 57.92%
+
+The tree stage's estimate of the clock now holds at global route. Setup is 19 ps worse at the output registers on the east edge. The ECO's register flavor swaps, repeaters and the setup step after its new cells are to close it; this was not yet seen.
+
 Not run
 -------
 

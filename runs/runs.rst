@@ -209,13 +209,13 @@ Every run that decided something, in order. Timing is at the slow corner (SS, 0.
      - r13-area-recovery.rst
    * - run 15, clock nets marked before the balance
      - ``69d437d``
-     - tree stage (running), from run 13's placement
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - global route, from run 13's placement; detailed route running
+     - -43.2 (global route)
+     - -0.217 (global route)
+     - +8.6 (global route)
+     - none
+     - not run
+     - 47,591 um2, 57.92% at global route; ``core_clk`` skew 46.7 ps in the clock report at global route (run 13: 60.7)
      - r13-area-recovery.rst
 
 Report excerpts of the placements are in ``place-first-rtl.txt`` and ``place-repair.txt``, with their pictures. ``place.png`` is the picture of the latest placement.
