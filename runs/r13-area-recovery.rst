@@ -445,7 +445,9 @@ At global route:
      - 47,593 um2, 57.92%
      - 47,591 um2, 57.92%
 
-The tree stage's estimate of the clock now holds at global route. Setup is 19 ps worse at the output registers on the east edge. The ECO's register flavor swaps, repeaters and the setup step after its new cells are to close it; this was not yet seen.
+The tree stage's estimate of the clock now holds at global route. Setup is 19 ps worse at the output registers on the east edge.
+
+Detailed route: 16,813, 1,897, 1,018, 16, 8, 5, 5 and 0 violations at the end of its iterations, 726,919 um, 43 min 8 s, peak 43.4 GB. In the ECO's first session (flow's extraction, SS) the routed block read setup -33.96 ps (TNS -85.8 ps) and hold -8.37 ps; 23 registers at setup misses and 3 slew drivers took SLVT, 10 cells on hold paths a slower flavor, 35 swaps in all, and setup read +5.78 ps, so no endpoint was below the 5 ps that calls for a repeater. The shift session listed 83 hold buffers for 79 endpoints. The new-cell session and its route were running when this record was written.
 
 Not run
 -------

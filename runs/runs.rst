@@ -209,12 +209,12 @@ Every run that decided something, in order. Timing is at the slow corner (SS, 0.
      - r13-area-recovery.rst
    * - run 15, clock nets marked before the balance
      - ``69d437d``
-     - global route, from run 13's placement; detailed route running
-     - -43.2 (global route)
-     - -0.217 (global route)
-     - +8.6 (global route)
+     - detailed route, 0 violations; ECO running (setup +5.78 ps after its flavor swaps, flow's extraction)
+     - -34.0 (routed, flow's extraction)
+     - -0.086 (routed)
+     - -8.4 (routed, before the ECO)
      - none
-     - not run
+     - 0 in the router
      - 47,591 um2, 57.92% at global route; ``core_clk`` skew 46.7 ps in the clock report at global route (run 13: 60.7)
      - r13-area-recovery.rst
 

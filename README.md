@@ -8,7 +8,7 @@ This is **release 1.0**, commit `849ca52`, whose README, integration notes, `run
 
 Every figure below is from run 12 (`runs/r12-shift-hold-eco.rst`), a `make signoff` on a clean checkout, on 12 threads, with every stage built from the inputs of `64fc82a` (the checkout was moved from `1335c4b` to `64fc82a` before the ECO stage, the first that those commits change). The run's `signoff` gave SIGNOFF FAIL with 26 checks passed: its one failure was the pending row of run 11's shift-mode hold miss, under which nothing failed any more. With that row removed (`c50fb25`), `signoff run signoff/crsic.toml --release` on the same build gave SIGNOFF PASS with 28 checks passed. Utilization is 58.93% against the 58% bound.
 
-**Since release 1.0** the flow on `main` shares the clock tree's delay chains at branch inputs, sets its hold margins from the measured error of each stage's estimate, steps placement's repair buffers down a size at global route (clock-network buffers excepted), mends setup by flavor after the ECO's new cells, marks the clock trunk's nets as clock nets before the tree's balance, and writes the hand-off models without counting the output load twice (`runs/r13-area-recovery.rst`). Run 13, a clean `make signoff` of that flow before the last three changes, ended at 57.93% utilization, inside the 58% bound, with 79.4 mW of workload power (clock 13.2 mW), but sign-off failed on setup (-14.6 ps at `smp_data[6]`, after the ECO's repeater) and the clock report on `core_clk` skew (86.0 ps: the tree was balanced on an estimate that timed its trunk's repeater nets as signal wires). Run 15 of `69d437d` was running when this README was written, and none of the figures of runs 13 to 15 are in the table below, which stays release 1.0's.
+**Since release 1.0** the flow on `main` shares the clock tree's delay chains at branch inputs, sets its hold margins from the measured error of each stage's estimate, steps placement's repair buffers down a size at global route (clock-network buffers excepted), mends setup by flavor after the ECO's new cells, marks the clock trunk's nets as clock nets before the tree's balance, and writes the hand-off models without counting the output load twice (`runs/r13-area-recovery.rst`). Run 13, a clean `make signoff` of that flow before the last three changes, ended at 57.93% utilization, inside the 58% bound, with 79.4 mW of workload power (clock 13.2 mW), but sign-off failed on setup (-14.6 ps at `smp_data[6]`, after the ECO's repeater) and the clock report on `core_clk` skew (86.0 ps: the tree was balanced on an estimate that timed its trunk's repeater nets as signal wires). Run 15 of `69d437d` was in its ECO stage when this README was written, with 46.7 ps of `core_clk` skew in the clock report at global route (run 13: 60.7 ps), and none of the figures of runs 13 to 15 are in the table below, which stays release 1.0's.
 
 **RTL freeze**: the RTL is frozen as of `876c9a0` and unchanged since. Synthesis gives 118,328 cells and 16,923.4 um2 of cell area (ABC's buffers removed), the macros take 28,651.9 um2, the core is 321.03 x 255.96 um in a die of 325.35 x 260.28 um (1.25:1), and utilization is 55.85% at the floorplan. From now on an RTL change needs a reason from a report, a review or a failing test. The cell count is far above the plan's 51,000 at every value of `STREAMS`. The block keeps `STREAMS` = 4, because the plan's nine SRAMs, its floorplan and the four-stream workload need it; most of the cells are in the four regenerators (two complex multipliers, a phase multiplier and two sine tables each, about 25,000 cells).
 
