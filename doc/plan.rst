@@ -448,7 +448,7 @@ Core tree
 - Three branch levels group the leaves and gate copies on the root, at most 12 within 60 um (BUFx12), 8 within 150 um and 6 within 400 um (BUFx16f).
 - ``repair_clock_nets`` repeats every clock wire longer than 100 um. The resizer's own limit follows the slew limit and left 200 um spans that cost 70 ps each.
 - Chains of BUFx4 (25 ps a stage at SS) lift each leaf's mean arrival to the 99th percentile of all leaves. A leaf's count is the rounded number of steps it lies below that target. Where every leaf below a branch or repeater needs some steps, those steps go once at that buffer's input, from the root down, so that the early region near the port shares its chains high in the tree. A second pass times the tree again and adds steps at any leaf still half a step or more below the target, because a chain that drives a branch buffer gives a slightly different step. On run 12's placement this takes 388 shared and 262 leaf buffers where one chain at each leaf took 4,439, with 43.6 ps of skew against 43.1.
-- The tree stage keeps its skew to about 45 ps because the routed block adds about 27 ps (run 12: 43.1 ps at the tree stage, 70.1 ps in the final clock report), and the specification allows 80 ps. Part of that growth was the stage's own estimate: the repeaters that ``repair_clock_nets`` puts on the trunks drive nets of the signal type, which the estimate times with the signal wires' RC, while global routing marks them as clock nets and routes them on the clock layers. In run 13 the trunk's three long spans to the far side read 4 to 12 ps faster each at global route than at the tree stage, 27 ps in all, the far leaves came 29 ps earlier against 12 ps on the near side, and the ``core_clk`` skew of the clock report went from 45.8 ps at the tree stage to 60.7 ps at global route and 86.0 ps in the routed block. The tree stage now marks every net of the clock network as a clock net before the balance.
+- The tree stage keeps its skew to about 45 ps because the routed block adds about 27 ps (run 12: 43.1 ps at the tree stage, 70.1 ps in the final clock report), and the specification allows 80 ps. Part of that growth was the stage's own estimate: the repeaters that ``repair_clock_nets`` puts on the trunks drive nets of the signal type, which the estimate times with the signal wires' RC, while global routing marks them as clock nets and routes them on the clock layers. In run 13 the trunk's three long spans to the far side read 4 to 12 ps faster each at global route than at the tree stage, 27 ps in all, the far leaves came 29 ps earlier against 12 ps on the near side, and the ``core_clk`` skew of the clock report went from 45.8 ps at the tree stage to 60.7 ps at global route and 86.0 ps in the routed block. The tree stage now marks every net of the clock network as a clock net before the balance. In run 15, with the nets marked, the clock report gave 46.7 ps for ``core_clk`` at the tree stage and at global route, and 69.6 ps in the final database: the 22.9 ps that the detailed route and the ECO add lie inside the 27 ps allowed for above, and were not broken down further.
 - Each SRAM is balanced by the same step to the flops that register its outputs, since its clock pin is a leaf of its own.
 
 The lane and ring trees come from ``clock_tree_synthesis`` with BUFx8, BUFx12 and BUFx16f in clusters of 30 within 40 um, while ``core_clk`` is removed from the constraints.
@@ -514,7 +514,7 @@ Arrival at every register and SRAM clock pin, with derates set to 1, from placem
 - Port registers (``smp_*``, ``wave_*``, ``ring_*`` and scan) lie within 23 ps of their clock's mean arrival at both corners.
 - ``core_clk`` misses the 350 ps insertion cap at SS by 63 ps. The farthest registers are about 400 um from the port, the repeated M5 trunk costs about 0.45 ps/um, and the latest leaves add two gates, two branch levels and a leaf. At FF the cap holds.
 - ``report_clock_skew`` gives larger figures (299 ps for ``core_clk``), because it includes the gating checks at the gates' clock pins, which sit upstream of their leaves.
-- Three skew figures are in use. The specification's is per clock domain in functional mode, and ``make clock-report`` gives it with the constraints' 5% OCV over every register and SRAM clock pin (run 12: 70.1 ps for ``core_clk`` at SS). Sign-off's ``clock_skew_ns`` is the largest spread of arrival over the flop clock pins of one clock, without OCV and without SRAM pins, taken over both modes and all corners. In ``shift`` the lane and ring registers hang on ``core_clk`` behind the muxes, so that figure is ``core_clk`` in shift at SS (run 12: 86.0 ps), and it is not a skew of one functional domain. Sign-off's ``port_skew_ns`` is the spread at the port registers (run 12: 38.6 ps).
+- Three skew figures are in use. The specification's is per clock domain in functional mode, and ``make clock-report`` gives it with the constraints' 5% OCV over every register and SRAM clock pin (run 15: 69.6 ps for ``core_clk`` at SS; run 12: 70.1 ps). Sign-off's ``clock_skew_ns`` is the largest spread of arrival over the flop clock pins of one clock, without OCV and without SRAM pins, taken over both modes and all corners. In ``shift`` the lane and ring registers hang on ``core_clk`` behind the muxes, so that figure is ``core_clk`` in shift at SS (run 15: 90.1 ps; run 12: 86.0 ps), and it is not a skew of one functional domain; in ``func`` the same measure gives 74.2 ps for ``core_clk`` at SS in run 15. Sign-off's ``port_skew_ns`` is the spread at the port registers (run 15: 36.8 ps; run 12: 38.6 ps).
 - The tree holds 1,598 leaves, 129 branch buffers, 4,775 delay buffers, 181 lane and ring buffers and 986 gates.
 
 These figures come from one run of ``flow/clock.tcl`` on the placed database of this floorplan, with the settings of ``flow/config.mk`` on four threads. It took 16 minutes, three of them for the trees. Timing repair after the tree gives the following, from placement parasitics with 5% OCV.

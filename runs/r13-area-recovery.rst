@@ -447,11 +447,95 @@ At global route:
 
 The tree stage's estimate of the clock now holds at global route. Setup is 19 ps worse at the output registers on the east edge.
 
-Detailed route: 16,813, 1,897, 1,018, 16, 8, 5, 5 and 0 violations at the end of its iterations, 726,919 um, 43 min 8 s, peak 43.4 GB. In the ECO's first session (flow's extraction, SS) the routed block read setup -33.96 ps (TNS -85.8 ps) and hold -8.37 ps; 23 registers at setup misses and 3 slew drivers took SLVT, 10 cells on hold paths a slower flavor, 35 swaps in all, and setup read +5.78 ps, so no endpoint was below the 5 ps that calls for a repeater. The shift session listed 83 hold buffers for 79 endpoints. The new-cell session and its route were running when this record was written.
+Detailed route: 16,813, 1,897, 1,018, 16, 8, 5, 5 and 0 violations at the end of its iterations, 726,919 um, 43 min 8 s, peak 43.4 GB. In the ECO's first session (flow's extraction, SS) the routed block read setup -33.96 ps (TNS -85.8 ps) and hold -8.37 ps; 23 registers at setup misses and 3 slew drivers took SLVT, 10 cells on hold paths a slower flavor, 35 swaps in all, and setup read +5.78 ps, so no endpoint was below the 5 ps that calls for a repeater. The shift session listed 83 hold buffers for 79 endpoints.
+
+The machine's session ended while the new-cell session's route ran. The same command, started again in the same checkout and folder, rebuilt the ECO stage from its first session (its stamp had not been written) and gave the same first two sessions' figures. The new-cell session added 9 slew buffers (1 cell resized) and 32 hold buffers beside the 83 shift-mode hold buffers, 125 cells new, resized or moved in all, and routed 240 nets again. Its route needed all three attempts of the make rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO route
+     - Violations at the end of each iteration
+     - Stop
+     - Peak memory
+   * - attempt 1
+     - 447, 262
+     - ``[ERROR DRT-1231] Pin gen_lane\[0\].u_elastic_buffer.entries\[1\]\[8\]_reg/D does not have access point``, in the second optimization iteration
+     - 47,096 MB
+   * - attempt 2, that pin's net unrouted as well
+     - 447, 262
+     - DRT-1231 at ``u_regs.update_cycles_max\[7\]_reg/SI``, in the second optimization iteration
+     - 46,751 MB
+   * - attempt 3, both nets unrouted as well (242 nets)
+     - 447, 258, 260, 2, 0
+     - clean, 727,012 um, 24 min 22 s of routing
+     - 46,674 MB
+
+A fourth stop would have failed the stage, since the rule allows three attempts. The ECO stage took 1 h 48 min in all. The ECO setup stage then read +5.78 ps of setup and +5.14 ps of hold on the ECO's extraction and swapped no cell.
+
+Run 15 final
+------------
+
+Run 15 passed every check: ``SIGNOFF PASS crsic: 27 passed`` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record; sign-off found no lock to compare beside that checkout) and own checks 21 passed, 0 listed as pending, 0 failed. ``signoff run signoff/crsic.toml --release`` on the same build, with ``signoff/pending`` removed from the checkout: ``SIGNOFF PASS crsic: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``, its record check against ``runs/signoff.csv`` passing 18 of 18 items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final block
+     - Run 12 (release 1.0)
+     - Run 13
+     - Run 15
+   * - utilization (``make check-floorplan-final``)
+     - 58.93%, fail
+     - 57.93%, pass
+     - 57.93%, pass (18,629.3 um2 of cells in sign-off's count)
+   * - setup in ``func`` at SS (sign-off)
+     - +6.07 ps
+     - -14.6 ps
+     - +5.78 ps at ``smp_data[6]_reg``
+   * - hold in ``func`` and ``shift``, SS, TT, FF (sign-off)
+     - +14.9, +12.2, +5.2 ps; +15.3, +12.2, +5.43 ps
+     - +20.8, +10.7, +3.6 ps; +3.4, +7.1, +5.4 ps
+     - +17.98, +10.42, +3.75 ps; +17.98, +10.42, +5.29 ps (FF ``func``: ``ring_in_data[6]`` to the ring node's input register)
+   * - workload power, clock share (sign-off)
+     - 89.47 mW, clock 22.8 mW
+     - 79.44 mW, clock 13.2 mW
+     - 79.44 mW, clock 13.2 mW
+   * - IR drop, worse rail (sign-off)
+     - 2.21%
+     - 2.10%
+     - 2.17% (``VDD``, 15.2 mV)
+   * - ``core_clk`` in the clock report, SS (FF)
+     - 268.0 to 338.1 ps, skew 70.1 ps (28.7 ps)
+     - 263.1 to 349.1 ps, skew 86.0 ps, fail (37.8 ps)
+     - 260.8 to 330.4 ps, skew 69.6 ps (179.2 to 219.3 ps, 40.1 ps)
+   * - sign-off's ``clock_skew_ns``, ``port_skew_ns``
+     - 86.0 ps, 38.6 ps
+     - 103.6 ps, 39.1 ps
+     - 90.1 ps (``core_clk`` in ``shift`` at SS; 74.2 ps in ``func``), 36.8 ps
+   * - Gray pointer buses, worst path and spread, SS (FF)
+     - 207.6 and 23.3 ps (99.4 and 10.9 ps)
+     - 190.4 and 21.8 ps (92.6 and 10.0 ps)
+     - 165.3 and 25.0 ps (81.0 and 12.2 ps)
+   * - SLVT share
+     - 16.1%
+     - passed (the share was not copied into this record)
+     - 16.7% (22,663 of 136,068 cells)
+   * - wire, vias
+     - 732,767 um
+     - 727,359 um
+     - 727,013 um, 1,245,480 vias
+
+The hand-off read-back passed on every view. Three model arcs exceed their stated margin by 0.1 to 0.2 ps, inside the read-back's 1 ps tolerance (``doc/integration.rst``, Views).
+
+Against run 12, the utilization fell by 1.0 point, the clock power by 9.6 mW, and the latest ``core_clk`` register came 7.7 ps earlier at SS. Hold at FF in ``func`` is 1.45 ps thinner than in run 12 (+3.75 against +5.2 ps), at a port path; the slack is after the specification's 8 ps of hold uncertainty.
 
 Not run
 -------
 
-- Run 15 had not finished when this record was written; its figures so far are below, if any.
-- The ECO setup stage has not yet been through sign-off; its figures above are the flow's own extraction on run 13's ECO database.
+- Run 15 is not a build from an empty folder: its stages up to placement are run 13's (same inputs by content), and its ECO stage ran twice, since the machine's session ended during the first. A second ``make signoff`` of the release's inputs in an empty folder was started after run 15's ECO; its figures are not in this record.
+- ``make area-breakdown`` was not run on run 15's build, so the breakdown tables above are runs 12 and 13.
+- The ECO setup stage swapped no cell in run 15, so its swaps have not been through sign-off.
+- The margin of ``wave_data[29]``'s model setup arc was not traced to its cause.
 - The gate copies were left at 20 sinks within 30 um, and the long scan links were not stitched again.
+- The router's memory in the ECO's route (46.7 to 47.1 GB by its count, for about 240 nets) was not reduced; its cause inside the router was not found.

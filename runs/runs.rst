@@ -207,15 +207,15 @@ Every run that decided something, in order. Timing is at the slow corner (SS, 0.
      - not run
      - 47,593 um2, 57.92% at global route
      - r13-area-recovery.rst
-   * - run 15, clock nets marked before the balance
+   * - run 15, clock nets marked before the balance (release 1.1)
      - ``69d437d``
-     - detailed route, 0 violations; ECO running (setup +5.78 ps after its flavor swaps, flow's extraction)
-     - -34.0 (routed, flow's extraction)
-     - -0.086 (routed)
-     - -8.4 (routed, before the ECO)
+     - sign-off: SIGNOFF PASS, 27 passed; own checks 21 passed, 0 failed
+     - +5.78
+     - 0
+     - +3.75
      - none
-     - 0 in the router
-     - 47,591 um2, 57.92% at global route; ``core_clk`` skew 46.7 ps in the clock report at global route (run 13: 60.7)
+     - 0
+     - 18,629 um2 of cells, 57.93%; ``core_clk`` skew 69.6 ps in the clock report (run 13: 86.0); 79.4 mW
      - r13-area-recovery.rst
 
 Report excerpts of the placements are in ``place-first-rtl.txt`` and ``place-repair.txt``, with their pictures. ``place.png`` is the picture of the latest placement.
