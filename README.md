@@ -4,7 +4,7 @@ Buttress-CRSIC is the time-domain reference-signal interference canceller of an 
 
 ![Routed layout](runs/layout.png)
 
-This is **release 1.1**. Its README, integration notes, `runs/signoff.csv` and picture come from run 15. The block is **signed off**: the `signoff` command gives SIGNOFF PASS and every own check passes, utilization included (57.93% against the 58% bound).
+This is **release 1.1**, commit `f1035a3` (tag `v1.1`, where the repository carries tags). Its README, integration notes, `runs/signoff.csv` and picture come from run 15. The block is **signed off**: the `signoff` command gives SIGNOFF PASS and every own check passes, utilization included (57.93% against the 58% bound).
 
 Every figure below is from run 15 (`runs/r13-area-recovery.rst`), `make signoff SIGNOFF_ARGS=--record` on a clean checkout of `69d437d`, on 12 threads (the default). Its build folder started with copies of run 13's results and stamps up to placement: run 13 built those stages in an empty folder from inputs that are the same files in `69d437d`, so the stamps matched and run 15 began at the clock tree. The machine's session ended during run 15's ECO, and the same command, started again, rebuilt the ECO stage from its start and ran on to the end. The commits since `69d437d` change only records, documents, the picture, `runs/signoff.csv` and `signoff/pending`, so no input of a stage differs in this release. The run's `signoff` gave `SIGNOFF PASS crsic: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record; the lock is N/A because sign-off found no lock to compare beside that checkout, and `signoff lock` in the working tree gives LOCK PASS), and the own checks gave 21 passed, 0 listed as pending, 0 failed. With `signoff/pending` removed, `signoff run signoff/crsic.toml --release` on the same build gave `SIGNOFF PASS crsic: 28 passed` (its record check, which compares the build's figures with `runs/signoff.csv`, passed 18 of 18 items).
 
