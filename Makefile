@@ -155,7 +155,63 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
-include eco/eco.mk
+
+# TESTBENCH COPY
+# The locked testbench and case folders stay as they are. Sign-off and the unit benches read a copy with the test
+# patches applied, in build/source.
+SOURCE_DIR   := $(BUILD_DIR)/source
+TEST_PATCHES := tests/patches/tracker_bench.patch tests/patches/bench.patch tests/patches/frontend.patch \
+  tests/patches/ring_reset.patch tests/patches/cancel.patch
+
+.PHONY: source tracker-bench tracker-bench-base cases-check-copy
+
+source: $(SOURCE_DIR)/design.json
+
+$(STAMPS)/source: FORCE
+	@$(STAMP) $@ "$(TEST_PATCHES)" $(shell find tb tests -type f | sort) design.json scripts/bench_copy.py
+
+$(SOURCE_DIR)/design.json: $(STAMPS)/source
+	rm -rf $(SOURCE_DIR)
+	mkdir -p $(SOURCE_DIR)
+	cp -r tb tests $(SOURCE_DIR)/
+	for patch in $(TEST_PATCHES); do patch -s -p1 -d $(SOURCE_DIR) < $$patch || exit 1; done
+	python3 scripts/bench_copy.py design.json $(SOURCE_DIR) > $@.tmp
+	mv $@.tmp $@
+
+# The case data in the patches is the reference model's output with the tracker's finishing order
+# (make_cases.py --eco).
+cases-check-copy: $(SOURCE_DIR)/design.json
+	rm -rf $(BUILD_DIR)/cases
+	python3 model/make_cases.py --eco --out $(BUILD_DIR)/cases
+	for case in $$(ls $(BUILD_DIR)/cases); do diff -r $(BUILD_DIR)/cases/$$case $(SOURCE_DIR)/tests/cases/$$case || exit 1; done
+
+# TRACKER BENCH
+# Ring writes of timing, integrator and frequency aimed at every count of the finishing steps. It must pass on the
+# tracker and fail on release 1.1's, which is made by taking eco/tracker.patch back out of a copy.
+TRACKER_BENCH_FILES := rtl/crsic_sram_64x256.sv rtl/crsic_sram_64x256_model.sv
+TRACKER_BASE := $(BUILD_DIR)/unit/tracker-base/crsic_tracker.sv
+
+define tracker_bench
+	mkdir -p $(BUILD_DIR)/unit/$(1)
+	iverilog -g2012 -s tb_tracker_finish -o $(BUILD_DIR)/unit/$(1)/sim.vvp $(SOURCE_DIR)/tests/unit/tb_tracker_finish.sv \
+	  $(2) $(TRACKER_BENCH_FILES)
+	vvp -n $(BUILD_DIR)/unit/$(1)/sim.vvp > $(BUILD_DIR)/unit/$(1)/sim.log; cat $(BUILD_DIR)/unit/$(1)/sim.log
+endef
+
+tracker-bench: $(SOURCE_DIR)/design.json
+	$(call tracker_bench,tracker,rtl/crsic_tracker.sv); \
+	  test $$? -eq 0 && grep -q "^PASS tb_tracker_finish" $(BUILD_DIR)/unit/tracker/sim.log
+
+$(TRACKER_BASE): rtl/crsic_tracker.sv eco/tracker.patch
+	mkdir -p $(@D)
+	cp rtl/crsic_tracker.sv $@.tmp
+	patch -s -R $@.tmp < eco/tracker.patch
+	mv $@.tmp $@
+
+# Passes only where the bench ran every case and reported failed ones.
+tracker-bench-base: $(SOURCE_DIR)/design.json $(TRACKER_BASE)
+	$(call tracker_bench,tracker-base,$(TRACKER_BASE)); \
+	  grep -q "^FAIL tb_tracker_finish [1-9][0-9]* of 110 cases" $(BUILD_DIR)/unit/tracker-base/sim.log
 
 # SCAN AND RESET CHECKS
 .PHONY: scan-check scan-check-bad scan-check-bad-link reset-check reset-check-final reset-check-bad
@@ -240,7 +296,7 @@ check-floorplan-final: $(RESULTS)/6_final.odb
 check-floorplan-bad:
 	CHECK_DATABASE=tests/cases/bad_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
 
-early: $(RESULTS)/3_place.odb
+early: $(RESULTS)/3_place.odb $(SOURCE_DIR)/design.json
 	signoff run signoff/crsic.toml --early $<
 
 ci-place: place early check-floorplan
@@ -280,10 +336,10 @@ cases:
 cases-check:
 	python3 model/make_cases.py --check
 
-bench:
+bench: $(SOURCE_DIR)/design.json
 	signoff run signoff/crsic.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
-mutants:
+mutants: $(SOURCE_DIR)/design.json
 	signoff run signoff/crsic.toml --only mutants,coverage --out $(BUILD_DIR)/signoff/mutants
 
 # Case folders that break the specification; the bench built by the CI's sign-off run must report a failure on each.
@@ -305,12 +361,27 @@ ci:
 signoff:
 	scripts/signoff.sh
 
-# The lane side alone, over outages that span markers, for the subframe number (slow: about 12 ms simulated).
+# UNIT BENCHES
+# The lane side alone, over outages that span markers, for the subframe number (slow: 21 ms simulated a scenario).
 UNIT_FRONTEND := rtl/crsic_sync.sv rtl/crsic_reset_sync.sv rtl/crsic_lane_rx.sv rtl/crsic_elastic_buffer.sv rtl/crsic_deskew.sv
+UNIT_RING := rtl/crsic_sync.sv rtl/crsic_reset_sync.sv rtl/crsic_regs.sv rtl/crsic_ring_node.sv
 
-unit-frontend:
+.PHONY: unit-frontend unit-ring-reset
+
+unit-frontend: $(SOURCE_DIR)/design.json
 	mkdir -p $(BUILD_DIR)/unit/frontend
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_frontend \
-	  --Mdir $(BUILD_DIR)/unit/frontend -o sim tests/unit/tb_code.sv $(UNIT_FRONTEND) tests/unit/tb_frontend.sv
-	$(BUILD_DIR)/unit/frontend/sim +scenario=0 | tee $(BUILD_DIR)/unit/frontend/scenario0.log
-	grep -q "^PASS tb_frontend scenario 0" $(BUILD_DIR)/unit/frontend/scenario0.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 --top-module tb_frontend \
+	  --Mdir $(BUILD_DIR)/unit/frontend -o sim $(SOURCE_DIR)/tests/unit/tb_code.sv $(UNIT_FRONTEND) \
+	  $(SOURCE_DIR)/tests/unit/tb_frontend.sv
+	for scenario in 0 1; do \
+	  $(BUILD_DIR)/unit/frontend/sim +scenario=$$scenario | tee $(BUILD_DIR)/unit/frontend/scenario$$scenario.log; \
+	  grep -q "^PASS tb_frontend scenario $$scenario" $(BUILD_DIR)/unit/frontend/scenario$$scenario.log || exit 1; \
+	done
+
+# Ring and core resets at every quarter cycle of an access, on the register-ring node and the register file
+unit-ring-reset: $(SOURCE_DIR)/design.json
+	mkdir -p $(BUILD_DIR)/unit/ring_reset
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 --top-module tb_ring_reset \
+	  --Mdir $(BUILD_DIR)/unit/ring_reset -o sim $(UNIT_RING) $(SOURCE_DIR)/tests/unit/tb_ring_reset.sv
+	$(BUILD_DIR)/unit/ring_reset/sim | tee $(BUILD_DIR)/unit/ring_reset/sim.log
+	grep -q "^PASS tb_ring_reset" $(BUILD_DIR)/unit/ring_reset/sim.log

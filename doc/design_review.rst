@@ -90,7 +90,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R2-3
      - After a lane outage that spans markers, a timer that counts released markers continues with the wrong subframe number, and every MBSFN pattern is applied out of step.
      - serious
-     - The deskew counts markers on the lowest-numbered lane that is up, whether aligned or not, and adds the count at the next aligned marker. The number is invalid when all lanes are down at once, and cancellation and capture then wait for a reload.
+     - The deskew takes the marker writes of all lanes within 32 strobes as one marker and counts it when at least half of the lanes that wrote or are framed wrote it, whether aligned or not. The number is invalid when all lanes are down at once, and cancellation and capture then wait for a reload.
      - the lane-side unit bench (``make unit-frontend``): lane 0 reset across a marker, all lanes down, a missing marker, with the subframe number checked on every word; the top-level bench does not cover it, because an outage over a marker needs over one subframe of simulation
    * - R2-4
      - A tap with delay 100 of an interferer 1,000 samples late subtracts a wrapped waveform word over samples 1,000 to 1,099 and leaves the real signal in over 3,208 to 3,307.
@@ -101,7 +101,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Functional ECO: ring writes during an update
 --------------------------------------------
 
-Release 1.1's tracker lost ring writes of ``timing``, ``integrator`` and ``frequency`` that the core took during a stream's finishing steps (Buttress-CRSIC interface, Ring writes during an update). The change is made as an ECO on release 1.1's routed database. Its review worked the finishing steps count by count and the ECO's steps through the routed database.
+Release 1.1's tracker lost ring writes of ``timing``, ``integrator`` and ``frequency`` that the core took during a stream's finishing steps (Buttress-CRSIC interface, Ring writes during an update). The change was first made as an ECO on release 1.1's routed database, and its review worked the finishing steps count by count and the ECO's steps through that database. The block now carries the change in its RTL and layout, so rows E4 to E6 concern only the ECO's scripts in ``eco/``, which run at commit ``2fba883``.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ Release 1.1's tracker lost ring writes of ``timing``, ``integrator`` and ``frequ
      - Software writes a new ``timing`` while the tracker is at count 1 of stream 0's finishing steps. At count 3 the tracker writes the value it read at count 0, moved by one step, and the write is lost. An ``integrator`` written at counts 0 to 3 is overwritten in the same way, and a ``frequency`` written at counts 0 to 5 is replaced at count 6.
      - serious
      - One flag per register records a ring write of the updated stream from count 0 on. The tracker skips its own write of a flagged register.
-     - tracker bench (``make eco-tracker-bench``), which fails on release 1.1's tracker
+     - tracker bench (``make tracker-bench``), which fails on release 1.1's tracker (``make tracker-bench-base``)
    * - E2
      - An ``integrator`` written at count 4 or 5 stands, but the frequency written at count 6 was formed from the integrator read at count 0, so it matches neither the old loop state nor the new one. Guarding the integrator's own write alone (counts 0 to 3) leaves this window open up to the frequency write.
      - serious
@@ -126,7 +126,7 @@ Release 1.1's tracker lost ring writes of ``timing``, ``integrator`` and ``frequ
      - A ring write lands on a grid of about 10.6 core cycles and a stream passes its finishing steps once an update, so no top-level run can aim a write at a window of 3 to 7 cycles without reaching inside the design, which the sign-off bench may not do.
      - moderate
      - The windows are tested by a tracker-level bench that aims each write by the tracker's own count. The top-level bench gets a plain write and read-back of each register around an update and makes no claim on the window.
-     - tracker bench; top-level run in the patched bench
+     - tracker bench; ``taps`` run of the patched bench
    * - E4
      - The registers of ``timing``, ``integrator`` and ``frequency`` sit behind clock gates of their own, whose enables carry the tracker's write cycles. A cone copy that compares only D inputs finds no change there and leaves the fault in the routed block.
      - serious
@@ -142,3 +142,23 @@ Release 1.1's tracker lost ring writes of ``timing``, ``integrator`` and ``frequ
      - moderate
      - ``make signoff`` is one command resumed by its content stamps at a stage boundary, the base's final database, and each part fits in six hours. The README gives each stage's time and peak memory.
      - the release run's record
+
+Reset-domain crossings
+----------------------
+
+The ring and the core keep running through each other's reset, and each far reset qualifies logic on the other side. The case below was worked cycle by cycle through the register file and the ring node.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - ``ring_in_reset`` came from a reset synchronizer, which clears at once when ``ring_rst_n`` falls, and it fed ``access_state``, ``tap_request``, ``response_toggle``, ``request_seen`` and the register write strobes, none of which the ring reset clears. A ring reset inside the capture window of the edge that ends a tap write's execute cycle can leave ``access_state`` in TAP_WAIT with ``tap_request`` at 0, and the port then answers nothing until a core reset. Other outcomes are ``tap_request`` held at 1 outside TAP_WAIT and a register half written. ``core_in_reset`` in the ring node had the same fault, and a core reset near a ring edge could answer an access that the core never performed, or one request twice.
+     - serious
+     - Each far reset reaches the other domain through a plain two-flop ``crsic_sync``, so it asserts on an edge of the receiving clock. The request toggle is taken two flops after its synchronizer and the answer toggle one flop after its own, so the return of a toggle that a reset clears is seen no earlier than the reset. Reset ports are held low for at least 40 ns, so a request sent just before the ring node sees a core reset still reaches the core inside it.
+     - sign-off's ``crossings`` check, with the reset ports reaching only reset synchronizers and the two qualifier synchronizers; run ``ring_reset`` (ring resets that cut writes in decode and execute and a tap read in tap wait) and run ``core_reset``

@@ -161,7 +161,7 @@ A beat moves when ``wave_valid`` and ``wave_ready`` are both high at a rising ed
 Register ring
 -------------
 
-The ring carries frames of 8 bytes, one byte a cycle with ``ring_in_valid`` high for 8 consecutive cycles. A frame whose valid falls early is dropped. The master keeps one frame on the ring at a time and waits for its answer.
+The ring carries frames of 8 bytes, one byte a cycle with ``ring_in_valid`` high for 8 consecutive cycles. A frame for this node whose valid falls early is dropped, and a frame for another node is forwarded as far as it came. The master keeps one frame on the ring at a time and waits for its answer.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ The ring carries frames of 8 bytes, one byte a cycle with ``ring_in_valid`` high
      - 0x80
    * - 1
      - bit 0: 1 for a write
-     - bits 7:4 status, bit 0 as requested
+     - bits 7:4 status, bits 3:1 zero, bit 0 as requested
    * - 2, 3
      - register address, high byte first
      - as requested
@@ -196,7 +196,7 @@ A node forwards a frame whose hop count is 1 to 127 with the count less one, and
    * - 2
      - no register at that address; a read returns 0
 
-During a ring reset the node takes nothing and sends nothing. During a core reset it answers every access with status 1 within 16 ring cycles. A ring reset while a request waits for the core clears it on the core side without an answer. An access whose request reaches the core before a core reset begins is either done and answered with status 0 or answered with status 1; which of the two is free.
+During a ring reset the node takes nothing and sends nothing. During a core reset it answers every access with status 1 within 16 ring cycles. A ring reset while a request waits for the core clears it on the core side without an answer. Such an access is either done whole or not done at all; which of the two is free. An access whose request reaches the core before a core reset begins is either done and answered with status 0 or answered with status 1; which of the two is free.
 
 Registers
 ---------
@@ -225,7 +225,7 @@ Registers are 32 bits at 16-bit word addresses. Unlisted bits read 0 and ignore 
      - ``subframe``
      - RW
      - 0
-     - write: [5:0] number for the next marker (0 to 39). Read: [5:0] current number, [8] valid, [9] load pending
+     - write: [5:0] number for the next marker (0 to 39). Read: [5:0] current number (free while [8] is 0), [8] valid, [9] load pending
    * - 0x0003
      - ``loop_gain``
      - RW
@@ -250,12 +250,12 @@ Registers are 32 bits at 16-bit word addresses. Unlisted bits read 0 and ignore 
      - ``update_cycles``
      - R, clear
      - 0
-     - [17:0] most cycles from the end of a captured window to the last update write
+     - [17:0] most cycles from the end of a captured window to the last delay write of the last served stream
    * - 0x000B
      - ``deskew_errors``
      - R, clear
      - 0
-     - [15:0] framing and alignment errors
+     - [15:0] every framing error of a lane, aligned or not, and each loss of alignment by a word-check miss or a lane going down, so a control symbol inside a block counts two (its own and the next block boundary's)
    * - 0x000C
      - ``ecc_corrected``
      - R, clear
@@ -358,7 +358,7 @@ Shared resources
    * - tracker or ring access against a cancel read slot of the tap store
      - the slot wins; the other access waits for a free cycle, of which there are at least 14 a sample
    * - ring access to a tap against the tracker
-     - the tracker's pending read or write goes first, then the ring's read, or its read and write of the whole word back to back
+     - the tracker's read, update and write of the word it works on go first, then the ring's read, or its read and write of the whole word back to back
    * - ring write of a stream's tap while the stream cancels
      - the new tap applies from the first sample whose slot read comes after the write; from which sample is free, so software writes taps while the stream is disabled
    * - ring write of stream configuration while the stream is enabled
@@ -383,7 +383,7 @@ Shared resources
 Ring writes during an update
 ----------------------------
 
-A stream's update ends in seven finishing steps, counts 0 to 6, which the tracker takes in seven consecutive cycles once the stream's last tap is written. At count 0 it reads the stream's ``timing`` and ``integrator``. It writes the moved timing at count 3 and the new integrator at count 4. The frequency :math:`\phi = \mathrm{sat}_{24}(\iota + (e \gg kp\_shift))` is formed at count 4 from the integrator that stands at the end of count 3, and written at count 6.
+After the stream's last tap write the tracker takes seven finishing steps, counts 0 to 6, in seven consecutive cycles, and then reads and writes the stream's four tap words to move the delays. At count 0 it reads the stream's ``timing`` and ``integrator``. It writes the moved timing at count 3 and the new integrator at count 4. The frequency :math:`\phi = \mathrm{sat}_{24}(\iota + (e \gg kp\_shift))` is formed at count 4 from the integrator that stands at the end of count 3, and written at count 6.
 
 A ring write of one of these registers is taken by the core in one cycle. The table gives the outcome for a write of stream s taken in the cycle with count k of stream s's finishing steps. "Before" is any cycle before count 0, "after" any cycle after count 6. R is the value written, e the update's phase error, and :math:`\iota'` the new integrator, :math:`\mathrm{sat}_{24}(\iota + (e \gg ki\_shift))` of the integrator read at count 0.
 

@@ -63,7 +63,7 @@ Lane receiver
 ``crsic_lane_rx`` runs on the lane clock.
 
 - Comma alignment. The receiver keeps the previous word and forms a 20-bit window, earliest bit first. The symbol at offset k (0 to 9) is window bits 19-k down to 10-k. A comma is a symbol whose first seven bits are 0011111 or 1100000. The receiver takes the offset of every comma it sees, and starts at offset 0 after reset. It is locked from the first comma on, and only a reset unlocks it.
-- Decoding. Standard 8b/10b (IEEE 802.3 clause 36 tables). K28.5 decodes as an idle and K28.3 as a marker. Every other code, including other K codes and any code whose 6b or 4b sub-block is not in the tables, decodes as a data symbol with the invalid sub-block taken as zero, and raises ``code_error``.
+- Decoding. Standard 8b/10b (IEEE 802.3 clause 36 tables). K28.5 decodes as an idle and K28.3 as a marker. Every other code, including other K codes and any code whose 6b or 4b sub-block is not in the tables, decodes as a data symbol and raises ``code_error``. The byte of such a symbol and the disparity check of its sub-blocks are free.
 - Running disparity. It starts from the first comma (a comma that begins 0011111 is sent at negative disparity). A sub-block whose disparity does not fit the running disparity raises ``disparity_error``, and the symbol is decoded as usual. The running disparity then follows the received symbol.
 - Before lock nothing is written to the elastic buffer. After lock, every symbol is written.
 
@@ -118,14 +118,16 @@ Because each lane delivers at most one symbol a strobe, consecutive samples are 
 Frame timer and subframe number
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The frame timer counts the sample index (0 to 30,719) of every emitted word, from 0 at a word with flag 2. The subframe number (0 to 39) advances at each marker. Because K28.3 carries no number, the deskew counts the markers written into the FIFO of the reference lane, the lowest-numbered lane that is up, whether aligned or not. At each aligned word with flag 2 the subframe number becomes the loaded value if a load is pending, else the old number plus the count of such markers since the previous aligned marker, modulo 40. A lane outage over several subframes therefore does not shift the number. The number is valid once loaded over the ring and becomes invalid when all four lanes are down at once. Cancellation and capture need a valid number.
+The frame timer counts the sample index (0 to 30,719) of every emitted word, from 0 at a word with flag 2. The subframe number (0 to 39) advances at each marker. Because K28.3 carries no number, the deskew counts markers as they are written into the FIFOs, whether aligned or not. The first marker written on any lane opens a window of 32 strobes, one FIFO depth, which holds the writes of one marker on all lanes at any skew that the FIFOs can align. A lane votes when it wrote a marker in the window or is framed at its close, that is, up and past its first control symbol. The window counts as one marker when at least half of the voters wrote one. A lane that comes up after its own marker stays unframed until its next block and has no vote.
+
+At each aligned word with flag 2 the subframe number becomes the loaded value if a load is pending, else the old number plus the markers counted since the previous aligned marker, modulo 40. All four lanes wrote the marker of that word, so a window still open then counts at once and closes. A lane outage over several subframes therefore does not shift the number, whichever lanes go down, and neither does a K28.3 lost or added on one lane while the other three are up. The number is valid once loaded over the ring and becomes invalid when all four lanes are down at once. Cancellation and capture need a valid number.
 
 Stream timing
 -------------
 
 Each stream is one CRS port (0 to 3) of one interfering cell. Its registers are given in the interface description: ``enable``, ``cell_timing`` (0 to 30,719 samples), ``normal_mask`` and ``mbsfn_mask`` (14 bits, bit j for symbol j) and ``mbsfn_pattern`` (40 bits, bit f for subframe f of four frames).
 
-Each stream runs its own subframe timer of the stream time t (0 to 30,719), its symbol j (0 to 13), the offset o in the symbol and its own subframe number f. At each aligned marker a countdown of ``cell_timing`` samples starts; when it expires (at once for 0) the timer is set to t = 0, j = 0, o = 0, and f is set to the subframe number of that marker, and the stream is running. Otherwise the timer advances by one sample with every emitted word, and f advances by 1 modulo 40 when t wraps. When the deskew leaves alignment, every stream timer stops and the stream is no longer running. Cancels stop, and a buffer that is IN_USE without a correlation that still needs it is released. Configuration registers of a stream must be written while the stream is disabled.
+Each stream runs its own subframe timer of the stream time t (0 to 30,719), its symbol j (0 to 13), the offset o in the symbol and its own subframe number f. In every emitted word whose sample index equals ``cell_timing``, the timer is set to t = 0, j = 0, o = 0, f is set to the current subframe number, and the stream is running, so a ``cell_timing`` written between markers takes effect at its next match, in the current subframe if it lies ahead. Otherwise the timer advances by one sample with every emitted word, and f advances by 1 modulo 40 when t wraps. When the deskew leaves alignment, every stream timer stops and the stream is no longer running. Cancels stop, and a buffer that is IN_USE without a correlation that still needs it is released. Configuration registers of a stream must be written while the stream is disabled. A disabled stream has no reference symbols or eligible windows, and its buffer, pending frequency and counters stay as they are.
 
 Symbol j of the stream's subframe f is a reference symbol when bit j of its mask is set, the mask being ``mbsfn_mask`` if bit f of ``mbsfn_pattern`` is set and ``normal_mask`` otherwise. A symbol is eligible for capture when it is a reference symbol and neither of the next two symbols of the stream (j+1 and j+2, continuing into the next subframe with its own mask) is one. The next reference symbol then starts at least H samples after the FFT window starts.
 
@@ -153,7 +155,7 @@ The buffer of each stream has four states:
      - the stream's reference symbol starts (IN_USE)
    * - IN_USE
      - cancel or correlation uses the buffer
-     - the cancel tail ends without a capture for the stream, or the update of a capture that served the stream ends (EMPTY)
+     - the cancel tail ends without a capture for the stream, or the capture engine goes idle after a capture that served the stream (EMPTY)
 
 A load that starts in FULL or IN_USE, a load whose ``wave_last`` comes early or late, and a load for a stream number of ``STREAMS`` or above are discarded to their last beat and counted in ``load_discards``. A load that is abandoned is counted too. A load is thus tied to the first reference symbol of its stream that starts after its first beat and after its last beat. A reference symbol that starts with the buffer not FULL is not cancelled, and ``skipped_symbols`` of the stream counts it. Because the buffer holds one waveform, a stream whose mask marks two consecutive symbols will have the second skipped.
 
@@ -174,7 +176,7 @@ The rotated waveform at symbol position q (cyclic prefix included, q may be nega
 
    w(q) = \mathrm{rot}\big(W[(q - CP_j) \bmod 2048],\; \theta_0 + \phi\, q\big)
 
-where W is the buffer, :math:`CP_j` the cyclic prefix of the symbol, :math:`\phi` the stream's frequency (24-bit signed, in units of :math:`2^{-32}` turn per sample) and :math:`\theta_0` the stream's NCO phase at S (32 bits, modulo :math:`2^{32}`). The NCO of each stream adds :math:`\phi` to its phase with every emitted word while the stream is enabled, whether or not it cancels. It starts from 0 after a core reset and holds its phase while the stream is disabled. A new frequency written by the tracker or over the ring is pending until the start of the stream's next reference symbol (cancelled or skipped). In the word where that symbol starts, :math:`\theta_0` is the phase before the word's addition, and the pending frequency is committed before the addition.
+where W is the buffer, :math:`CP_j` the cyclic prefix of the symbol, :math:`\phi` the stream's frequency (24-bit signed, in units of :math:`2^{-32}` turn per sample) and :math:`\theta_0` the stream's NCO phase at S (32 bits, modulo :math:`2^{32}`). The NCO of each stream adds :math:`\phi` to its phase with every emitted word while the stream is enabled or a capture serves it, whether or not it cancels. It starts from 0 after a core reset and holds its phase otherwise. A new frequency written by the tracker or over the ring is pending until the start of the stream's next reference symbol (cancelled or skipped). In the word where that symbol starts, :math:`\theta_0` is the phase before the word's addition, and the pending frequency is committed before the addition.
 
 The rotation takes the top 10 bits of the phase, m = :math:`\theta \gg 22`, and a sine table of 257 entries :math:`T[i] = \mathrm{round}(32767 \sin(2\pi i / 1024))` for i = 0 to 256 (round half away from zero). With quadrant :math:`r = m \gg 8` and :math:`u = m \bmod 256`, the sine is T[u], T[256-u], -T[u], -T[256-u] for r = 0 to 3, and the cosine is the sine of m + 256 (mod 1024). Then, in full precision,
 
@@ -197,7 +199,7 @@ Every emitted word starts a sample schedule of 34 cycles, cycle 0 being the cycl
 Capture and correlation
 -----------------------
 
-The capture unit writes the 2048 received samples (before cancellation) of an FFT window of one eligible reference symbol into the four sample buffers, and the regenerators of the streams it serves then correlate it. The capture engine is busy from the start of the window until H = 4800 samples have passed and the update is written. If the update is not written by then, ``update_overrun`` is flagged. When the served streams' update is written and the engine goes idle, their buffers are released. If the deskew leaves alignment, a correlation already started runs to its end and its update is written, and the engine is then idle. A capture still filling when alignment is lost is abandoned, updates nothing, and releases its streams' buffers at once.
+The capture unit writes the 2048 received samples (before cancellation) of an FFT window of one eligible reference symbol into the four sample buffers, and the regenerators of the streams it serves then correlate it. The capture engine is busy from the start of the window until H = 4800 samples have passed and the update is written. If the update is not written by then, ``update_overrun`` is flagged. When the served streams' update is written and the engine goes idle, their buffers are released. If the deskew leaves alignment, a correlation already started runs to its end and its update is written, and the engine is then idle. A capture whose correlation has not started when alignment is lost is abandoned, updates nothing, and releases its streams' buffers at once.
 
 Choosing a capture. At the start of each FFT window of an eligible symbol, while the engine is idle, let C be the running, enabled streams whose eligible window starts now with the buffer IN_USE for this symbol (they share the window start, so they have the same grid), and let A be the other running, enabled streams that have an eligible window starting 1 to H - 1 samples later (by their current timers and masks, whatever their buffers hold). Each stream has a capture sequence number, 0 after reset, set to a common counter (incremented first) when a capture serves it. A smaller number means an older update. If the smallest number in A is smaller than the smallest in C, the window is skipped for all of C, so that the oldest stream gets the next capture. Otherwise the window is captured for all of C. Every eligible window of a stream that is not captured increments its ``capture_skips``.
 
@@ -216,14 +218,14 @@ Tracker
 
 ``crsic_tracker`` serves every stream that a correlation served, in stream order within each result. With the gains ``corr_shift`` (1 to 63), ``tap_shift`` (0 to 15), ``kp_shift`` and ``ki_shift`` (0 to 31) from the ``loop_gain`` register:
 
-- Channel estimate of each result: :math:`\hat h = \mathrm{sat}_{12}((c + 2^{corr\_shift - 1}) \gg corr\_shift)`, per component.
+- Channel estimate of each result: :math:`\hat h = \mathrm{sat}_{12}((c + 2^{corr\_shift - 1}) \gg corr\_shift)`, per component. It equals the tap only when the waveform's energy over its 2048 samples (the sum of :math:`I^2 + Q^2`) is :math:`2^{corr\_shift + 11}`, so the transform engine scales its loads to that. Any other scale leaves the cancel with a gain error.
 - Taps. For i = 2 to 9 (tap k = i - 2) the tracker reads word 4s + a, sets :math:`h_k \leftarrow \mathrm{sat}_{12}(h_k + ((\hat h - h_k) \gg tap\_shift))` per component, keeps the delay, and writes the word back. Words are read and written in free cycles of the store.
 - Timing. :math:`E = \sum_a |\hat h_{a,0}|` and :math:`D = \sum_a |\hat h_{a,1}|`, with :math:`|z| = |z_I| + |z_Q|`. The step is +1 if D > E + (E >> 3), -1 if E > D + (D >> 3), and 0 otherwise. Then :math:`\tau \leftarrow \min(254, \max(1, \tau + step))`.
 - Frequency. :math:`e = \sum_a (\hat h_Q h_I - \hat h_I h_Q)` over tap 0 of each antenna (i = 2), with h the tap before its update. Then :math:`\iota \leftarrow \mathrm{sat}_{24}(\iota + (e \gg ki\_shift))` and :math:`\phi \leftarrow \mathrm{sat}_{24}(\iota + (e \gg kp\_shift))`, where :math:`\iota` is the stream's integrator. This is a second-order loop, since :math:`\phi` follows the integral of the phase error as well as the error itself.
-- After the last result the tracker moves every delay of the stream by the step, clamped to 0 to 255, with one more read and write of each of the stream's four words, and writes :math:`\tau`, :math:`\iota` and the pending :math:`\phi`.
+- After the stream's last tap write the tracker takes its finishing steps, which write :math:`\tau`, :math:`\iota` and the pending :math:`\phi`. It then moves every delay of the stream by the step, clamped to 0 to 255, with one more read and write of each of the stream's four words.
 - A ring write of :math:`\tau`, :math:`\iota` or :math:`\phi` that the core takes once the tracker has read the stream's loop state stands, and the update then leaves that register alone. The frequency is formed from the integrator that stands when it is formed (Buttress-CRSIC interface, Ring writes during an update).
 
-``update_cycles`` holds the largest number of cycles from the end of a captured FFT window to the tracker's last write for that capture. The update must land before the next reference symbol of every served stream, which eligibility guarantees when it takes under 151,500 cycles.
+``update_cycles`` holds the largest number of cycles from the end of a captured FFT window to the last delay write of the last stream that the capture served. The update must land before the next reference symbol of every served stream, which eligibility guarantees when it takes under 151,500 cycles.
 
 SECDED
 ------
@@ -258,12 +260,12 @@ Clocks, resets and modes
      - port, asynchronous
      - ring node
 
-The only crossings are these: the elastic buffers' write pointers in Gray code through two-flop synchronizers, elastic buffer entries qualified by the synchronized write pointer, ring request and answer data qualified by a synchronized toggle, and each reset through its own synchronizer.
+The only crossings are these: the elastic buffers' write pointers in Gray code through two-flop synchronizers, elastic buffer entries qualified by the synchronized write pointer, ring request and answer data qualified by a synchronized toggle, each reset through a reset synchronizer into every domain whose flops it clears, and the ring and core resets, as their own reset synchronizers give them, into each other's domain through a plain two-flop synchronizer.
 
 Resets
 ~~~~~~
 
-Each domain has an active-low reset port, ``core_rst_n``, ``lane_rst_n0`` to ``lane_rst_n3`` and ``ring_rst_n``. A reset is asserted asynchronously and released through ``crsic_reset_sync`` two cycles of the receiving clock after the port rises. Control flops reset synchronously from that output, and datapath flops have no reset. Each reset is also synchronized into every domain it shares a crossing with. While a domain is in reset every clock-gate enable in it is held on, so that the synchronous reset sees clock edges.
+Each domain has an active-low reset port, ``core_rst_n``, ``lane_rst_n0`` to ``lane_rst_n3`` and ``ring_rst_n``. A reset is asserted asynchronously and released through ``crsic_reset_sync`` two cycles of the receiving clock after the port rises. Control flops reset synchronously from that output, and datapath flops have no reset. A lane reset also clears the read side of its elastic buffer, and the core reset every write side, each through a ``crsic_reset_sync`` of that side's clock. While a domain is in reset every clock-gate enable in it is held on, so that the synchronous reset sees clock edges.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +279,9 @@ Each domain has an active-low reset port, ``core_rst_n``, ``lane_rst_n0`` to ``l
    * - ``ring_rst_nN``
      - The ring node drops any frame it holds. The core side clears a pending request without answering it. Core state and registers are kept.
 
-A reset ends when its synchronizer releases, two cycles of the receiving clock after the port rises. Each reset port must be held low for at least 20 ns, so that every synchronizer of it sees the pulse in the slowest receiving clock. No port accepts a transfer while the logic behind it is in reset: ``wave_ready`` is low during a core reset, the ring node takes no frame during a ring reset, and a lane writes nothing into its elastic buffer during either of the resets of that lane. An access in the first cycle after a reset ends is served normally.
+A reset ends when its synchronizer releases, two cycles of the receiving clock after the port rises. Each reset port must be held low for at least 40 ns. Every synchronizer of it then sees the pulse in the slowest receiving clock, and a request that the ring node sends just before it sees a core reset still reaches the core inside that reset. No port accepts a transfer while the logic behind it is in reset: ``wave_ready`` is low during a core reset, the ring node takes no frame during a ring reset, and a lane writes nothing into its elastic buffer during either of the resets of that lane. An access in the first cycle after a reset ends is served normally.
+
+The ring and the core keep running through each other's reset, so there the far reset only qualifies logic: ``ring_in_reset`` in the register file and ``core_in_reset`` in the ring node. Each is the far domain's reset, taken from that domain's ``crsic_reset_sync`` (which clears at once when the port falls), through a plain two-flop ``crsic_sync`` of the receiving clock, with no clear, so it asserts and releases on a clock edge and every flop that it qualifies sees it in the same cycle. The register file takes the request toggle two flops after its synchronizer, and the ring node takes the answer toggle one flop after its synchronizer. The return of a toggle that a reset clears is therefore seen no earlier than the reset itself. A ring reset that falls before the fifth ``core_clk`` edge after the request toggle moves is seen in the access's execute cycle at the latest, so nothing of that access is done.
 
 Modes
 ~~~~~
@@ -340,7 +344,7 @@ The units and their main connections are listed here so that each can be built a
      -
      - cell wrappers
 
-The sample word moves from the deskew (``sample_valid``, ``sample_data[127:0]``, ``sample_index[14:0]``, ``subframe[5:0]``) to the sequencer, the capture unit and the combiner. The sequencer gives each regenerator, in cycle 1 of every word, ``cancel_active``, the position p (12 bits), :math:`L_j` and :math:`CP_j`, and a ``reference_start`` pulse that commits the pending frequency and takes the NCO phase. The regenerator updates its four estimates once a word, by cycle 54, and holds them until cycle 55 of the next word. The combiner registers them in cycle 55, adds them in cycle 56 and subtracts the sum in cycle 57.
+The sample word moves from the deskew (``sample_valid``, ``sample_data[127:0]``, ``sample_index[14:0]``, ``subframe[5:0]``) to the sequencer, the capture unit and the combiner. The sequencer gives each regenerator, in cycle 1 of every word, ``cancel_active``, the position p (12 bits), :math:`L_j` and :math:`CP_j`, and a ``reference_start`` pulse that commits the pending frequency and takes the NCO phase. The sequencer clears ``cancel_active`` as soon as alignment is lost, so the regenerator takes it in cycle 1, and the last word before the loss is cancelled like the words before it. The regenerator updates its four estimates once a word, by cycle 54, and holds them until cycle 55 of the next word. The combiner registers them in cycle 55, adds them in cycle 56 and subtracts the sum in cycle 57. A stream's estimate enters the sum only for a word that arrived while the stream was enabled, and a stream's clock gate stays open until the combiner has taken the estimate of the last word that came while the stream was enabled.
 
 For a correlation the capture unit broadcasts, for each index in the order above, an issue strobe with antenna, lag number and m in cycle t, and the corrected sample in cycle t + 3. A served regenerator reads its waveform buffer in cycle t and aligns the two internally. Each result goes to the tracker with its stream, antenna and lag number.
 
@@ -617,54 +621,9 @@ Each hold repair works to the constraints' 8 ps and a margin for the error of it
 
 The tree stage's margin covers 95% of its estimate's error, because global route times every endpoint again, and its own repair covers the 5% that remain. Global route keeps 10 ps, which covers about 95% of its error, and the ECO repairs the rest on the extracted block with a 5 ps margin. The long scan links' extra uncertainty comes down from 32 to 8 ps, so that with the margin they are repaired to 8 + 8 + 10 = 26 ps, above the 8 ps and their estimate's 1% error of 16.1 ps. Of the 4,227 hold buffers of run 12, 1,770 could go with every endpoint behind them still at 8 ps or more at FF.
 
-Functional ECO
+Tracker change
 --------------
 
-Release 1.2 changes the tracker so that a ring write of ``timing``, ``integrator`` or ``frequency`` taken during a stream's finishing steps stands (Buttress-CRSIC interface, Ring writes during an update). The change is made as an ECO on release 1.1's final database. The frozen base keeps its RTL, constraints, flow scripts, testbench and case folders, and ``make`` rebuilds release 1.1's database from them. The patch (``eco/tracker.patch``) and the test patches are applied by make to a copy under ``build/eco/source``, which the base's synthesis script maps with the base's settings.
+A ring write of ``timing``, ``integrator`` or ``frequency`` taken during a stream's finishing steps stands (Buttress-CRSIC interface, Ring writes during an update). Each of the three registers gets a flag, set by a ring write of the stream being updated and cleared when the tracker reads the stream's loop state at count 0. The tracker skips its own write of a flagged register. At count 3 it takes the integrator that stands, the ring's value where one was written, into the loop register from which it forms the frequency at count 4, and an integrator written at counts 4 to 6 leaves the update without a frequency write. The flags are three new flops on ungated ``core_clk``, since they must see a ring write in any cycle, while the tracker's ``timing``, ``integrator`` and ``frequency`` registers sit behind clock gates whose enables carry the write cycles. So the change lies in twelve gate enables as much as in D inputs.
 
-Change
-~~~~~~
-
-Each of the three registers gets a flag, set by a ring write of the stream being updated and cleared when the tracker reads the stream's loop state at count 0. The tracker skips its own write of a flagged register. At count 3 it takes the integrator that stands, the ring's value where one was written, into the loop register from which it forms the frequency at count 4, and an integrator written at counts 4 to 6 leaves the update without a frequency write. The flags are three new flops on ungated ``core_clk``, since they must see a ring write in any cycle, while the tracker's ``timing``, ``integrator`` and ``frequency`` registers sit behind clock gates whose enables carry the write cycles. So the change lies in twelve gate enables as much as in D inputs. A comparison of the two syntheses that maps every net of the patched netlist to a base net where the two are proved equal (same-named registers and ports, then by structure and by ABC's equivalence checking) finds:
-
-- 24 registers with a changed D function (``u_tracker.loop_value``, which takes the standing integrator at count 3),
-- 224 registers that differ only where their clock gate is off, which need no change,
-- 12 clock gates with a changed enable, each with one or two copies in the routed block whose enables share one net at the root of its repair buffers,
-- 3 new flops.
-
-Steps
-~~~~~
-
-The ECO runs as make stages on release 1.1's ``6_final.odb``, each with its own stamp and database.
-
-#. Cones (``eco/cones.py``, ``eco/cones.tcl``). The changed cones are copied from the patched netlist, the cut points read the existing nets at the driver's side of any repair buffer, each changed gate's shared enable net and each changed D input is driven from the copy, and the cells that no longer drive a load are removed. New cells are placed in free sites next to their loads with every start cell locked. Only the fillers under a new cell are removed, and the gaps left around the new cells are filled again under a name of their own.
-#. Scan (``eco/scan.tcl``). Each new flop joins a different chain after the flop of that chain nearest the tracker, between two flops of one clock branch, so that the chains stay within one flop of each other (2,212, 2,212, 2,212 and 2,211 flops five times).
-#. Repair (``eco/repair.tcl``). Slew, capacitance, setup and hold on the touched nets and new cells, and shift-mode hold on the new scan links, with new cells only.
-#. Route (``eco/route.tcl``). Only the touched nets are routed, with every other net's wiring held as it was. Release 1.1's own ECO route opens every net to the router, which peaked at 47,096 MB and needed its third attempt at a pin without an access point on a net it had not touched.
-#. Final database, parasitics, GDS and hand-off views, as for the base.
-
-Targets
-~~~~~~~
-
-Sign-off's frozen check compares the ECO's final database with release 1.1's, and ``signoff/crsic_eco.toml`` bounds its figures. The bounds are set from the cone comparison before the first ECO run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Bound
-     - Derivation
-   * - ``cells_added``
-     - at most 417
-     - 324 copied gates and 3 flops, and at most two repair buffers at each of the 39 changed endpoints (24 D inputs, 12 enables, 3 new D inputs) and at each of the 6 new scan links, 2 x 45 = 90. Fill is not counted.
-   * - ``cells_removed``
-     - at most 185
-     - the old cones and their repair buffers that the sweep removes (171 synthesis cells, 14 repair buffers and repeaters). Repair removes no start cell.
-   * - ``cells_moved``, ``cells_resized``
-     - 0
-     - every start cell is locked, and repair sizes new cells only
-   * - ``nets_rerouted``
-     - at most 734
-     - the route draws only the touched nets: 545 from the cone stage, 3 for each new flop's scan stitch (the link it takes over, its output and its enable), and 2 for each repair buffer (180 at most)
-
-The frozen check also needs the removed cells and the new flops listed under ``except``, which ``eco/frozen_except.py`` writes from the cone stage's lists, and ``make eco-frozen-list`` checks against the build.
+The scripts and sign-off configuration of the ECO that makes this change on release 1.1's routed database are kept in ``eco/``, outside the build and CI. They run at commit ``2fba883``. The tracker bench and the top-level bench's ring writes around an update, which came with it, are test patches in ``tests/patches/``.

@@ -51,7 +51,7 @@ Sequencer
 
 ``crsic_sequencer`` (core): inputs ``clk``, ``rst_n``, ``sample_valid``, ``sample_index[14:0]``, ``subframe[5:0]``, ``subframe_valid``, ``aligned``, ``stream_enable[STREAMS-1:0]``, ``cell_timing[15*STREAMS-1:0]``, ``normal_mask[14*STREAMS-1:0]``, ``mbsfn_mask[14*STREAMS-1:0]``, ``mbsfn_pattern[40*STREAMS-1:0]``, ``wave_full[STREAMS-1:0]``, ``correlation_done``, ``update_done``.
 
-Outputs, registered, valid in cycle 1 of each word and held to cycle 1 of the next: ``cancel_active[STREAMS-1:0]``, ``cancel_position[12*STREAMS-1:0]``, ``symbol_length[12*STREAMS-1:0]``, ``prefix_length[8*STREAMS-1:0]``; pulses in cycle 1: ``reference_start[STREAMS-1:0]``, ``skipped_symbol[STREAMS-1:0]``, ``capture_skip[STREAMS-1:0]``.
+Outputs, registered, valid in cycle 1 of each word and held to cycle 1 of the next: ``cancel_active[STREAMS-1:0]``, ``cancel_position[12*STREAMS-1:0]``, ``symbol_length[12*STREAMS-1:0]``, ``prefix_length[8*STREAMS-1:0]``; pulses in cycle 1: ``reference_start[STREAMS-1:0]``, ``skipped_symbol[STREAMS-1:0]``, ``capture_skip[STREAMS-1:0]``. The one exception is ``cancel_active``, which falls in the cycle after ``aligned`` falls, and that can be cycle 2 or later of a word already emitted.
 
 Tap store slots: ``slot_read`` and ``slot_address[5:0]`` in cycle 8a + s + 1 for word 4s + a.
 
@@ -74,14 +74,16 @@ Regenerator and rotator
 
 Outputs ``estimate[127:0]`` (four antennas, Q above I, updated once a word by cycle 54 and held until cycle 55 of the next; zero for a word the stream does not cancel); ``result_valid`` (pulse), ``result_i[43:0]``, ``result_q[43:0]``, ``result_antenna[1:0]``, ``result_lag[3:0]``; ``cancel_span_valid`` and ``cancel_span[7:0]`` (cycles from the first to the last issue of one cancelled word, inclusive); ``ecc_corrected``, ``ecc_uncorrectable`` pulses. It contains ``u_wave_buffer`` and ``u_rotator``.
 
-The regenerator takes the eight delays of each of its four tap words from the tap bus in the word of ``correlation_start`` and holds them, with ``timing``, through the correlation. Estimates are masked with the stream's enable in the top, because a disabled regenerator's clock is gated and its estimate register holds. The regenerator's clock runs while its stream is enabled, correlates, has a waveform written, or the core is in reset, and its ``sample_valid`` is qualified by the enable and the correlation, so that the NCO holds while a load alone keeps the clock on.
+The regenerator takes ``cancel_active`` in cycle 1 of each word whose ``sample_valid`` it sees, and the position with the tap word of antenna 0. The flag is cleared at that tap word, so a tap word without a word of the stream computes a zero estimate. The regenerator takes the eight delays of each of its four tap words from the tap bus in the word of ``correlation_start`` and holds them, with ``timing``, through the correlation.
+
+Its ``sample_valid`` is qualified by the enable and the correlation, so that the NCO holds while a load alone keeps the clock on. The clock runs while the stream is enabled, correlates, has a waveform written, or the core is in reset. It also runs from any word that the regenerator took until the next word arrives, and after a word taken while the stream was enabled until the combiner takes the next sample, which is after that word's estimate is taken. A disable therefore never stops a cancel inside a word. The estimate register has no reset and holds while the clock is gated, so the top masks each estimate per word. The mask is the stream's enable in cycle 0 of the word, and it moves into the mask register with the combiner's ``sample_take``. A word that arrives while the stream is disabled therefore leaves without that stream's estimate.
 
 ``crsic_rotator`` is inside the regenerator: NCO (advanced by ``sample_valid`` while its clock runs), committed frequency, phase snapshot at ``reference_start``, phase at any position and the rotation, pipelined.
 
 Combiner
 --------
 
-``crsic_combiner`` (core): inputs ``clk``, ``rst_n``, ``sample_valid``, ``sample_data[127:0]``, ``sample_index[14:0]``, ``estimate[128*STREAMS-1:0]``. Outputs ``smp_valid``, ``smp_data[127:0]``, ``smp_frame``, registered. The estimates are registered in cycle 55 and added in cycle 56, and the word leaves in cycle 58.
+``crsic_combiner`` (core): inputs ``clk``, ``rst_n``, ``sample_valid``, ``sample_data[127:0]``, ``sample_index[14:0]``, ``estimate[128*STREAMS-1:0]``. Outputs ``smp_valid``, ``smp_data[127:0]``, ``smp_frame``, registered, and ``sample_take``, a pulse in cycle 31 when the received sample is taken. The estimates are registered in cycle 55 and added in cycle 56, and the word leaves in cycle 58.
 
 Tracker
 -------
@@ -93,6 +95,6 @@ Outputs: tap bus ``tap_valid``, ``tap_word[255:0]``, ``tap_stream[2:0]``, ``tap_
 Register file and ring node
 ---------------------------
 
-``crsic_ring_node`` (ring clock): inputs ``clk``, ``rst_n``, ``core_in_reset`` (the core reset synchronized into the ring domain, active high), ``ring_in_valid``, ``ring_in_data[7:0]``, ``response_toggle`` (from the core, synchronized inside), ``response_status[3:0]``, ``response_data[31:0]``. Outputs ``ring_out_valid``, ``ring_out_data[7:0]``, ``request_toggle``, ``request_write``, ``request_address[15:0]``, ``request_data[31:0]``, the request fields held from the toggle until the answer.
+``crsic_ring_node`` (ring clock): inputs ``clk``, ``rst_n``, ``core_in_reset`` (the core's synchronized reset through a two-flop ``crsic_sync`` of the ring clock, active high), ``ring_in_valid``, ``ring_in_data[7:0]``, ``response_toggle`` (from the core, synchronized inside and taken one flop later), ``response_status[3:0]``, ``response_data[31:0]``. Outputs ``ring_out_valid``, ``ring_out_data[7:0]``, ``request_toggle``, ``request_write``, ``request_address[15:0]``, ``request_data[31:0]``, the request fields held from the toggle until the answer.
 
-``crsic_regs #(STREAMS)`` (core): inputs ``clk``, ``rst_n``, ``ring_in_reset`` (the ring reset synchronized into the core domain, active high), ``request_toggle`` (synchronized inside), ``request_write``, ``request_address[15:0]``, ``request_data[31:0]``, and the status inputs of every unit. Outputs ``response_toggle``, ``response_status[3:0]``, ``response_data[31:0]`` held from the toggle, and the configuration and clear outputs that the units above take. It keeps the counters of the register map, counting the pulses above.
+``crsic_regs #(STREAMS)`` (core): inputs ``clk``, ``rst_n``, ``ring_in_reset`` (the ring's synchronized reset through a two-flop ``crsic_sync`` of the core clock, active high), ``request_toggle`` (synchronized inside and taken two flops later), ``request_write``, ``request_address[15:0]``, ``request_data[31:0]``, and the status inputs of every unit. Outputs ``response_toggle``, ``response_status[3:0]``, ``response_data[31:0]`` held from the toggle, and the configuration and clear outputs that the units above take. It keeps the counters of the register map, counting the pulses above.

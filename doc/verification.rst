@@ -131,7 +131,7 @@ Outages
 The block cannot tell this short subframe from a full one:
 
 - out of alignment, the deskew drops every head short of a marker and does not check when markers come (specification, Deskew),
-- the subframe number advances by the markers counted on the reference lane, which is one either way,
+- the subframe number advances by the markers that the lanes' vote counts, which is one either way,
 - the stream timers stand still during the outage and restart from the marker.
 
 A real PHY does not shorten a subframe, so this is a stimulus of the bench and not of the PHY. The check that a marker comes exactly 30,720 samples after the last stays in ``competing``, which is aligned from one marker to the next. What the outage runs no longer show is about 24,000 samples of unaligned lane traffic. The only check that used them was the code error count of lane 3 in ``lane_errors``, which moved with its invalid codes to ``competing``, where the lanes stay aligned and the zero bytes are also checked in the words. The model and ``make_cases.py`` place the markers and the interferers' symbols on the same moved grid, and the script stops with an error when a step of the outage comes within 100 samples of the new marker.

@@ -28,6 +28,9 @@ DATA, IDLE, MARKER = 0, 1, 2
 DESKEW_DEPTH = 32
 PREAMBLE_SLOTS = 16
 
+# The marker writes of all lanes within one FIFO depth of symbols are one marker
+MARKER_WINDOW_SLOTS = DESKEW_DEPTH
+
 # A lane is taken as up again this many symbols after its reset ends. It covers the two-flop
 # release, a comma at most one block away and the elastic buffer filling to four.
 LOCK_SLOTS = 200
@@ -355,8 +358,6 @@ class Stream:
         self.load = None
         self.sequence = 0
         self.phase = 0
-        self.countdown = None
-        self.countdown_subframe = 0
         self.running = False
         self.time = 0
         self.subframe = 0
@@ -470,27 +471,23 @@ class Core:
                 self.subframe = (self.subframe + self.marker_count) % SUBFRAME_COUNT
             self.marker_count = 0
             self.log(slot, word, ("subframe",))
-            if self.subframe_valid:
-                for index, stream in enumerate(streams):
-                    stream.countdown = stream.cell_timing
-                    stream.countdown_subframe = self.subframe
-                    if stream.countdown == 0:
-                        started.add(index)
         else:
             self.sample_index += 1
-            for index, stream in enumerate(streams):
-                if stream.countdown is not None:
-                    stream.countdown -= 1
-                    if stream.countdown == 0:
-                        started.add(index)
+
+        # a stream's subframe starts in each word whose index matches its cell timing
+        for index, stream in enumerate(streams):
+            if self.sample_index == stream.cell_timing:
+                if self.subframe_valid:
+                    started.add(index)
+                else:
+                    stream.running = False
 
         # stream timers
         for index, stream in enumerate(streams):
             if index in started:
                 stream.running = True
                 stream.time = 0
-                stream.subframe = stream.countdown_subframe
-                stream.countdown = None
+                stream.subframe = self.subframe
             elif stream.running:
                 stream.time += 1
                 if stream.time == SUBFRAME_SAMPLES:
@@ -520,8 +517,9 @@ class Core:
                     self.log(slot, word, ("load_discards",))
 
         # numerically controlled oscillators
-        for stream in streams:
-            if stream.enable:
+        serving = [index for index, _ in self.engine["served"]] if self.engine is not None else []
+        for index, stream in enumerate(streams):
+            if stream.enable or index in serving:
                 stream.phase = (stream.phase + stream.frequency) & 0xFFFFFFFF
 
         # cancellation and combiner
@@ -548,8 +546,10 @@ class Core:
                         sum_q += tap_i * wave_q + tap_q * wave_i
                     if cancel.waveform_errors is not None:
                         self.count_cancel_read(cancel, shifted, 0 <= shifted < length)
-                totals[antenna][0] += saturate((signed(sum_i, 32) + 1024) >> 11, 16)
-                totals[antenna][1] += saturate((signed(sum_q, 32) + 1024) >> 11, 16)
+                # a stream disabled during its cancel subtracts nothing
+                if stream.enable:
+                    totals[antenna][0] += saturate((signed(sum_i, 32) + 1024) >> 11, 16)
+                    totals[antenna][1] += saturate((signed(sum_q, 32) + 1024) >> 11, 16)
         output = tuple((saturate(sample[0] - signed(total[0], 19), 16), saturate(sample[1] - signed(total[1], 19), 16))
                        for sample, total in zip(samples, totals))
 
@@ -774,7 +774,6 @@ class Core:
     def leave_alignment(self, slot, word):
         for index, stream in enumerate(self.streams):
             stream.running = False
-            stream.countdown = None
             if stream.cancel is not None:
                 stream.cancel = None
                 self.log(slot, word, ("stream", index))
@@ -845,6 +844,8 @@ class Crsic:
         self.maybe_ranges = []
         self.realigned_at = 0
         self.frame_words = 0
+        self.window_slot = None
+        self.window_lanes = set()
         self.core_reset_until = None
         self.ring_reset_until = None
 
@@ -858,6 +859,8 @@ class Crsic:
             while self.scheduled and self.scheduled[0][0] <= self.slot:
                 _, _, action = heapq.heappop(self.scheduled)
                 action(self.slot)
+            if self.window_slot is not None and self.slot >= self.window_slot + MARKER_WINDOW_SLOTS:
+                self.close_window()
             for lane_index, lane in enumerate(self.lanes):
                 symbol = self.symbols[lane_index].get(self.slot)
                 if symbol is not None:
@@ -871,12 +874,20 @@ class Crsic:
     def finish(self):
         self.advance(self.end_slot + 4 * BLOCK_SLOTS)
 
+    # MARKER COUNT
+    def marker_written(self, lane_index):
+        if self.window_slot is None:
+            self.window_slot = self.slot
+            self.window_lanes = set()
+        self.window_lanes.add(lane_index)
+
+    def close_window(self):
+        framed = {index for index, lane in enumerate(self.lanes) if lane.up and lane.seen_control}
+        if 2 * len(self.window_lanes) >= len(self.window_lanes | framed):
+            self.core.marker_count += 1
+        self.window_slot = None
+
     # WRITE SIDE
-    def reference_lane(self):
-        for index, lane in enumerate(self.lanes):
-            if lane.up:
-                return index
-        return None
 
     def framing_error(self, lane_index):
         core = self.core
@@ -926,8 +937,8 @@ class Crsic:
             self.framing_error(lane_index)
             return
         lane.fifo.append((flag, value, sample))
-        if flag == 2 and self.reference_lane() == lane_index:
-            self.core.marker_count += 1
+        if flag == 2:
+            self.marker_written(lane_index)
 
     # READ SIDE
     def read_side(self):
@@ -975,6 +986,11 @@ class Crsic:
         tags = sorted(lane_entries[0][2] for lane_entries in entries)
         tag = tags[1] if tags[1] == tags[2] else tags[0]
         word = len(self.words)
+
+        # every lane wrote the marker of an aligned marker word, so its window counts at once
+        if marker and self.window_slot is not None:
+            self.core.marker_count += 1
+            self.window_slot = None
         output, totals = self.core.process_word(tuple(samples), marker, word, self.slot)
         self.words.append({"sample": tag, "output": output, "estimate": totals,
                            "frame": self.core.sample_index == 0, "maybe": False})
@@ -1026,6 +1042,7 @@ class Crsic:
             self.unalign(maybe_words)
         self.core.reset()
         self.core.in_reset = True
+        self.window_slot = None
         self.core.log(self.slot, len(self.words), ("status",))
         for lane in self.lanes:
             lane.up = False

@@ -55,11 +55,14 @@ module crsic #(
     .rst_n(core_reset_n)
   );
 
-  crsic_reset_sync u_ring_in_core_reset_sync (
+  // The far resets only qualify logic that keeps running, so each domain's synchronized reset passes a plain
+  // synchronizer and asserts in step with the receiving clock.
+  crsic_sync #(
+    .WIDTH(1)
+  ) u_ring_in_core_sync (
     .clk(core_clk),
-    .async_rst_n(ring_rst_n),
-    .scan_mode(scan_mode),
-    .rst_n(ring_in_core_n)
+    .d(ring_reset_n),
+    .q(ring_in_core_n)
   );
 
   crsic_clock_mux u_ring_clock_mux (
@@ -76,11 +79,12 @@ module crsic #(
     .rst_n(ring_reset_n)
   );
 
-  crsic_reset_sync u_core_in_ring_reset_sync (
+  crsic_sync #(
+    .WIDTH(1)
+  ) u_core_in_ring_sync (
     .clk(ring_root),
-    .async_rst_n(core_rst_n),
-    .scan_mode(scan_mode),
-    .rst_n(core_in_ring_n)
+    .d(core_reset_n),
+    .q(core_in_ring_n)
   );
 
   // LANES
@@ -398,6 +402,7 @@ module crsic #(
 
   // REGENERATORS
   logic [128*STREAMS-1:0] estimate;
+  logic                   sample_take;
   logic [STREAMS-1:0]     cancel_span_valid;
   logic [8*STREAMS-1:0]   cancel_span;
   logic [STREAMS-1:0]     stream_ecc_corrected;
@@ -407,13 +412,18 @@ module crsic #(
     logic         stream_clock;
     logic         clock_enable;
     logic         clock_ran;        // the regenerator's flops took the last edge
-    logic         estimate_enable;  // copy of the stream enable for the estimate mask
+    logic         word_taken;       // the regenerator took the last word
+    logic         word_enable;      // the stream was enabled at the last word
+    logic         estimate_enable;  // word_enable of the word in the combiner, for the estimate mask
     logic [127:0] stream_estimate;
     logic         ecc_corrected;
     logic         ecc_uncorrectable;
 
-    // Waveform writes also open the gate, because a load may arrive while the stream is disabled.
-    assign clock_enable = stream_enable[s] || correlation_streams[s] || wave_write_enable[s] || !core_reset_n;
+    // Waveform writes also open the gate, because a load may arrive while the stream is disabled. After a
+    // disable the gate stays open until the combiner has taken the last word's estimate, so no cancel stops
+    // inside a word.
+    assign clock_enable = stream_enable[s] || correlation_streams[s] || wave_write_enable[s]
+                       || word_taken || estimate_enable || !core_reset_n;
 
     crsic_clock_gate u_clock_gate (
       .clk(core_clk),
@@ -464,17 +474,29 @@ module crsic #(
       .ecc_uncorrectable(ecc_uncorrectable)
     );
 
-    // A gated regenerator holds its last outputs, so its estimate is masked with the enable and an ECC pulse is counted only after an edge it took.
-    // The mask has a flop of its own because it fans out to all 128 bits on the combiner's longest path.
+    // A gated regenerator holds its last outputs, so an ECC pulse is counted only after an edge it took.
     always_ff @(posedge core_clk) begin
       clock_ran <= clock_enable;
+    end
+
+    // The estimate register has no reset and holds while the gate is closed, so the mask opens only for a
+    // word that came while the stream was enabled. It moves with the sample into the combiner in cycle 31.
+    // The mask has a flop of its own because it fans out to all 128 bits on the combiner's longest path.
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        word_taken <= 1'b0;
+        word_enable <= 1'b0;
+      end else if (sample_valid) begin
+        word_taken <= stream_enable[s] || correlation_streams[s];
+        word_enable <= stream_enable[s];
+      end
     end
 
     always_ff @(posedge core_clk) begin
       if (!core_reset_n) begin
         estimate_enable <= 1'b0;
-      end else begin
-        estimate_enable <= stream_enable[s];
+      end else if (sample_take) begin
+        estimate_enable <= word_enable;
       end
     end
 
@@ -495,7 +517,8 @@ module crsic #(
     .estimate(estimate),
     .smp_valid(smp_valid),
     .smp_data(smp_data),
-    .smp_frame(smp_frame)
+    .smp_frame(smp_frame),
+    .sample_take(sample_take)
   );
 
   // REGISTERS AND RING

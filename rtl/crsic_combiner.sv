@@ -10,7 +10,8 @@ module crsic_combiner #(
   input  logic [128*STREAMS-1:0] estimate,
   output logic                   smp_valid,
   output logic [127:0]           smp_data,
-  output logic                   smp_frame
+  output logic                   smp_frame,
+  output logic                   sample_take
 );
 
   // The next word can arrive in cycle 34, before this one leaves, so the sample is taken in cycle 31 while the deskew still holds it.
@@ -34,6 +35,7 @@ module crsic_combiner #(
   assign leave = hold_count == LEAVE_CYCLE;
   assign add   = hold_count == LEAVE_CYCLE - 6'd1;
   assign hold  = hold_count == LEAVE_CYCLE - 6'd2;
+  assign sample_take = take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -55,6 +55,7 @@ module crsic_deskew (
   logic [3:0]      fifo_pop;
   logic [3:0]      lane_ready;
   logic [3:0]      lane_marked;
+  logic [3:0]      lane_framed;
   logic [3:0]      lane_word_clean;
   logic [3:0][1:0] first_flag;
   logic            lanes_ready;
@@ -144,6 +145,8 @@ module crsic_deskew (
         marker_pending <= 1'b0;
       end
     end
+
+    assign lane_framed[a] = framed;
 
     // FIFO write and framing errors
     assign fifo_full = fill[5];
@@ -282,26 +285,75 @@ module crsic_deskew (
   end
 
   // SUBFRAME NUMBER
-  logic       reference_marker;
-  logic [5:0] marker_count;
+  localparam logic [4:0] WINDOW_LAST = 5'd31;
+
+  logic       marker_seen;
+  logic       window_open;
+  logic [4:0] window_age;
+  logic [3:0] window_lanes;      // lanes that wrote the marker
+  logic [3:0] window_voters;     // lanes that wrote or are framed
+  logic       window_outvoted;
+  logic       window_close;
+  logic [5:0] marker_number;     // number of the last counted marker
+  logic [5:0] marker_following;
   logic [5:0] load_value;
-  logic [6:0] subframe_sum;
   logic [5:0] subframe_next;
   logic       subframe_start;
 
-  // Markers are counted on the lowest-numbered lane that is up
-  always_comb begin
-    reference_marker = 1'b0;
-    for (int a = 3; a >= 0; a--) begin
-      if (lane_up[a]) begin
-        reference_marker = marker_write[a];
-      end
+  function automatic logic two_or_more(input logic [3:0] lanes);
+    return (lanes[0] && (lanes[1] || lanes[2] || lanes[3]))
+        || (lanes[1] && (lanes[2] || lanes[3]))
+        || (lanes[2] && lanes[3]);
+  endfunction
+
+  function automatic logic three_or_more(input logic [3:0] lanes);
+    return (lanes[0] && lanes[1] && (lanes[2] || lanes[3]))
+        || (lanes[2] && lanes[3] && (lanes[0] || lanes[1]));
+  endfunction
+
+  assign marker_seen = |marker_write;
+  assign window_close = window_open && strobe && window_age == WINDOW_LAST;
+  assign subframe_start = emit && marker_word;
+
+  // The marker writes of all lanes within 32 strobes, one FIFO depth, are one marker
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_open <= 1'b0;
+    end else if (window_open) begin
+      window_open <= !window_close && !subframe_start;
+    end else begin
+      window_open <= marker_seen;
     end
   end
 
-  assign subframe_sum = 7'(subframe) + 7'(marker_count);
-  assign subframe_next = subframe_sum >= 7'(SUBFRAMES) ? 6'(subframe_sum - 7'(SUBFRAMES)) : 6'(subframe_sum);
-  assign subframe_start = emit && marker_word;
+  always_ff @(posedge clk) begin
+    if (window_open) begin
+      window_age <= window_age + 5'(strobe);
+      window_lanes <= window_lanes | marker_write;
+    end else begin
+      window_age <= 5'd0;
+      window_lanes <= marker_write;
+    end
+  end
+
+  // A window counts when at least half of its voters, the lanes that wrote or are framed at the close, wrote the
+  // marker. A lane that came up after its own marker is still unframed then and does not vote. With at least one
+  // writer in the window, the count fails only for a lone writer among three or four voters.
+  assign window_voters = lane_framed | window_lanes;
+  assign window_outvoted = !two_or_more(window_lanes) && three_or_more(window_voters);
+
+  assign marker_following = marker_number == SUBFRAMES - 6'd1 ? 6'd0 : marker_number + 6'd1;
+
+  // All four lanes wrote the marker of an aligned marker word, so its open window counts at once
+  always_comb begin
+    if (subframe_load_pending) begin
+      subframe_next = load_value;
+    end else if (window_open) begin
+      subframe_next = marker_following;
+    end else begin
+      subframe_next = marker_number;
+    end
+  end
 
   // Loaded number
   always_ff @(posedge clk) begin
@@ -312,19 +364,19 @@ module crsic_deskew (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      marker_count <= 6'd0;
+      marker_number <= 6'd0;
       subframe <= 6'd0;
       subframe_valid <= 1'b0;
       subframe_load_pending <= 1'b0;
     end else begin
       if (subframe_start) begin
-        marker_count <= 6'(reference_marker);
-      end else if (reference_marker) begin
-        marker_count <= marker_count == SUBFRAMES - 6'd1 ? 6'd0 : marker_count + 6'd1;
+        marker_number <= subframe_next;
+      end else if (window_close && !window_outvoted) begin
+        marker_number <= marker_following;
       end
 
       if (subframe_start) begin
-        subframe <= subframe_load_pending ? load_value : subframe_next;
+        subframe <= subframe_next;
       end
 
       if (subframe_start && subframe_load_pending) begin

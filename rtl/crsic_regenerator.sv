@@ -46,7 +46,7 @@ module crsic_regenerator #(
   logic         reference_seen;            // cycle 2
   logic         symbol_seen;               // cycle 2, a cancelled symbol starts in this word
   logic         symbol_advance;            // cycle 3
-  logic         sequencer_cancel;          // cancel_active one cycle late
+  logic         sequencer_cancel;          // cancel_active of the word, taken in cycle 1
   logic [11:0]  sequencer_position;        // cancel_position one cycle late
   logic [11:0]  held_length;
   logic [7:0]   held_prefix;
@@ -167,9 +167,21 @@ module crsic_regenerator #(
     end
   end
 
-  // Sequencer outputs registered once
+  // Sequencer outputs
+  // The sequencer drops cancel_active as soon as alignment is lost, which can fall inside a word that is
+  // already emitted, so the flag is taken in cycle 1. The antenna-0 capture clears it, so that a tap word
+  // that comes without a word of this stream never cancels.
   always_ff @(posedge clk) begin
-    sequencer_cancel   <= cancel_active;
+    if (!rst_n) begin
+      sequencer_cancel <= 1'b0;
+    end else if (word_cycle[1]) begin
+      sequencer_cancel <= cancel_active;
+    end else if (tap_take && tap_antenna == 2'd0) begin
+      sequencer_cancel <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     sequencer_position <= cancel_position;
   end
 

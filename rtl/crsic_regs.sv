@@ -149,8 +149,9 @@ module crsic_regs #(
   endfunction
 
   // REQUEST CROSSING
-  logic request_sync;
-  logic request_seen;
+  logic       request_sync;
+  logic [1:0] request_delay;   // request_sync one and two cycles later
+  logic       request_seen;
 
   crsic_sync #(
     .WIDTH(1)
@@ -160,6 +161,12 @@ module crsic_regs #(
     .q(request_sync)
   );
 
+  // The toggle takes two cycles more than ring_in_reset, so the ring reset is seen before the toggle's return in it,
+  // and a reset that falls while a request is handed over is seen before the access executes.
+  always_ff @(posedge clk) begin
+    request_delay <= {request_delay[0], request_sync};
+  end
+
   // ACCESS SEQUENCE
   access_state_t access_state;
   logic          access_write;
@@ -168,7 +175,7 @@ module crsic_regs #(
   logic          access_abandoned;   // ring reset during a tap access, finish it without an answer
   logic          accept;
 
-  assign accept = access_state == IDLE && request_sync != request_seen && !ring_in_reset;
+  assign accept = access_state == IDLE && request_delay[1] != request_seen && !ring_in_reset;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -181,7 +188,7 @@ module crsic_regs #(
   // A reset on either side takes the current toggle as seen, so the toggle moving back to 0 in a ring reset is never taken for a request.
   always_ff @(posedge clk) begin
     if (!rst_n || ring_in_reset || accept) begin
-      request_seen <= request_sync;
+      request_seen <= request_delay[1];
     end
   end
 

@@ -30,6 +30,7 @@ module crsic_ring_node (
   logic [2:0] transmit_index;
   logic [3:0] answer_status;
   logic       response_sync;
+  logic       response_late;   // response_sync one cycle later
   logic       response_seen;
   logic       answer_from_core;
   logic       answer_from_node;
@@ -107,13 +108,15 @@ module crsic_ring_node (
     .q(response_sync)
   );
 
-  // The last toggle seen is tracked in every state, also in reset, so a core reset that clears the core's toggle never looks like an answer.
+  // The toggle takes one cycle more than core_in_reset, so a core reset is seen no later than the toggle's return in it.
+  // The last toggle seen is tracked in every state, also in reset, so that return never looks like an answer.
   always_ff @(posedge clk) begin
-    response_seen <= response_sync;
+    response_late <= response_sync;
+    response_seen <= response_late;
   end
 
   // HANDSHAKE
-  assign answer_from_core = pending && !core_in_reset && response_sync != response_seen;
+  assign answer_from_core = pending && !core_in_reset && response_late != response_seen;
   assign answer_from_node = core_in_reset && (pending || request_ready);
   assign answer_start = answer_ready && !transmitting && !in_valid;
 

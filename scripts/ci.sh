@@ -24,20 +24,22 @@ fails() {
     ! "$@"
 }
 
+step "testbench copy with the test patches" \
+    make source
 step "sign-off lock, design, bench, mutants and coverage" \
     signoff run signoff/crsic.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 step "bench fails on the bad case folders" \
     make bench-bad
-
-# FUNCTIONAL ECO
-step "tracker ECO: patched copy, tracker bench on the patched tracker" \
-    make eco-tracker-bench
-step "tracker ECO: tracker bench fails on release 1.1's tracker, as it must" \
-    make eco-tracker-bench-base
-step "tracker ECO: case folders of the patched bench match the model" \
-    make eco-cases-check
-step "tracker ECO: sign-off lock, design, bench, mutants and coverage of the patched design" \
-    signoff run signoff/crsic_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco-function
+step "case folders of the testbench copy match the model" \
+    make cases-check-copy
+step "tracker bench" \
+    make tracker-bench
+step "tracker bench fails on release 1.1's tracker, as it must" \
+    make tracker-bench-base
+step "lane-side unit bench" \
+    make unit-frontend
+step "ring and core resets at each cycle of an access" \
+    make unit-ring-reset
 step "flow through global placement, early sign-off and floorplan targets" \
     make ci-place NUM_CORES=8
 step "floorplan check fails on a bad floorplan" \

@@ -31,36 +31,36 @@ fails() {
     ! "$@"
 }
 
-# BASE
-# Release 1.1's database, rebuilt. Its sign-off run below compares its figures with release 1.1's record.
+# BUILD
+step source make source
 step eco make eco
 step layout make finish
+step handoff make handoff
 step area-breakdown make area-breakdown
 
-# FUNCTIONAL ECO
-step eco-tracker-bench make eco-tracker-bench
-step eco-tracker-bench-base make eco-tracker-bench-base
-step eco-cases-check make eco-cases-check
-step eco-layout make eco-finish
-step eco-handoff make eco-handoff
-step eco-frozen-list make eco-frozen-list
+# TESTBENCH COPY AND UNIT BENCHES
+step tracker-bench make tracker-bench
+step tracker-bench-base make tracker-bench-base
+step cases-check-copy make cases-check-copy
+step unit-frontend make unit-frontend
+step unit-ring-reset make unit-ring-reset
 
 # OWN CHECKS
-# They read the ECO's final database and its netlists, so they run beside the sign-off command. Their
+# They read only the final database and its netlists, so they run beside the sign-off command. Their
 # output and counts are kept apart and added after it.
 own_checks() {
-    step scan-check make eco-scan-check
-    step reset-check make eco-reset-check
-    step reset-check-final make eco-reset-check-final
-    step gray-report make eco-gray-report
-    step clock-report make eco-clock-report
-    step floorplan-final make eco-check-floorplan-final
+    step scan-check make scan-check
+    step reset-check make reset-check
+    step reset-check-final make reset-check-final
+    step gray-report make gray-report
+    step clock-report make clock-report
+    step floorplan-final make check-floorplan-final
 
     # OWN CHECKS ON BAD INPUTS
     step scan-check-bad fails make scan-check-bad
     step scan-check-bad-link fails make scan-check-bad-link
     step reset-check-bad fails make reset-check-bad
-    step handoff-readback-bad fails make BUILD_DIR=build/eco handoff-readback-bad
+    step handoff-readback-bad fails make handoff-readback-bad
     step report-cases make report-cases
     for target in gray-report-bad-spread gray-report-bad-delay gray-report-bad-bit gray-report-bad-unbounded \
         clock-report-bad-sinkless clock-report-bad-late-sink; do
@@ -75,7 +75,7 @@ counts=$(mktemp)
 own=$!
 
 # SIGN-OFF COMMAND
-step signoff-eco signoff run signoff/crsic_eco.toml ${SIGNOFF_ARGS:-}
+step signoff signoff run signoff/crsic.toml ${SIGNOFF_ARGS:-}
 
 wait $own
 cat "$output"
@@ -88,8 +88,6 @@ else
     failed=$((failed + 1))
 fi
 
-# The rebuilt base against release 1.1's record, after the ECO's run so that the two don't share the machine
-step signoff-base signoff run signoff/crsic.toml
 rm -f "$output" "$counts"
 
 echo "$passed passed, $listed listed as pending, $failed failed"

@@ -1,5 +1,5 @@
 include = ["signoff/crsic.limits.toml", "signoff/coverage.toml", "signoff/crsic_setup.toml"]
-design = "design.json"
+design = "build/source/design.json"
 # At 150,000 placed cells the gate simulations and the flat timing sessions take several times the default time-outs.
 patience = 4
 

@@ -70,10 +70,26 @@ from = ["u_regs.response_status*_reg", "u_regs.response_data*_reg"]
 reason = "response fields held by the register file until the next request"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.stage2_reg"]
+to = ["u_ring_in_core_sync.stage1_reg"]
+reason = "ring reset from the ring's reset synchronizer into core_clk, where it qualifies the register file's access sequence"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2_reg"]
+to = ["u_core_in_ring_sync.stage1_reg"]
+reason = "core reset from the core's reset synchronizer into ring_clk, where it qualifies the ring node's handshake"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n", "lane_rst_n*"]
+to = [
+  "u_core_reset_sync.stage*_reg", "u_ring_reset_sync.stage*_reg", "gen_lane*.u_lane_reset_sync.stage*_reg",
+  "gen_lane*.u_core_in_lane_reset_sync.stage*_reg", "gen_lane*.u_lane_in_core_reset_sync.stage*_reg"
+]
 modes = ["func"]
-reason = "each reset port asserts asynchronously and is released through a reset synchronizer in every domain it reaches"
+reason = "each reset port asserts asynchronously and is released through a reset synchronizer in each domain whose flops it clears"
 
 # POWER AND IR DROP
 # The chip grid above the block is modelled as straps of each rail every 50.4 um, crossing the block's
