@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - After a lane outage that spans markers, a timer that counts released markers continues with the wrong subframe number, and every MBSFN pattern is applied out of step.
      - serious
      - The deskew takes the marker writes of all lanes within 32 strobes as one marker and counts it when at least half of the lanes that wrote or are framed wrote it, whether aligned or not. The number is invalid when all lanes are down at once, and cancellation and capture then wait for a reload.
-     - the lane-side unit bench (``make unit-frontend``): lane 0 reset across a marker, all lanes down, a missing marker, with the subframe number checked on every word; the top-level bench does not cover it, because an outage over a marker needs over one subframe of simulation
+     - the lane-side unit bench (``make unit-frontend``): lane 0 reset across a marker, all lanes down, a missing marker, with the subframe number checked on every word, and lane 0 16 symbols late with the reference lane changing inside the skew and a K28.3 lost or added on lane 0; the top-level bench does not cover it, because an outage over a marker needs over one subframe of simulation
    * - R2-4
      - A tap with delay 100 of an interferer 1,000 samples late subtracts a wrapped waveform word over samples 1,000 to 1,099 and leaves the real signal in over 3,208 to 3,307.
      - serious
@@ -160,5 +160,5 @@ The ring and the core keep running through each other's reset, and each far rese
    * - C1
      - ``ring_in_reset`` came from a reset synchronizer, which clears at once when ``ring_rst_n`` falls, and it fed ``access_state``, ``tap_request``, ``response_toggle``, ``request_seen`` and the register write strobes, none of which the ring reset clears. A ring reset inside the capture window of the edge that ends a tap write's execute cycle can leave ``access_state`` in TAP_WAIT with ``tap_request`` at 0, and the port then answers nothing until a core reset. Other outcomes are ``tap_request`` held at 1 outside TAP_WAIT and a register half written. ``core_in_reset`` in the ring node had the same fault, and a core reset near a ring edge could answer an access that the core never performed, or one request twice.
      - serious
-     - Each far reset reaches the other domain through a plain two-flop ``crsic_sync``, so it asserts on an edge of the receiving clock. The request toggle is taken two flops after its synchronizer and the answer toggle one flop after its own, so the return of a toggle that a reset clears is seen no earlier than the reset. Reset ports are held low for at least 40 ns, so a request sent just before the ring node sees a core reset still reaches the core inside it.
-     - sign-off's ``crossings`` check, with the reset ports reaching only reset synchronizers and the two qualifier synchronizers; run ``ring_reset`` (ring resets that cut writes in decode and execute and a tap read in tap wait) and run ``core_reset``
+     - Each domain's synchronized reset reaches the other domain through a plain two-flop ``crsic_sync``, so it asserts on an edge of the receiving clock. The request toggle is taken two flops after its synchronizer and the answer toggle one flop after its own, so the return of a toggle that a reset clears is seen no earlier than the reset. Reset ports are held low for at least 40 ns, so a request sent just before the ring node sees a core reset still reaches the core inside it.
+     - sign-off's ``crossings`` check, with the reset entry naming only the reset synchronizers whose domains the reset clears and a synchroniser entry for each qualifier; the ring-reset unit bench (``make unit-ring-reset``), with ring and core resets at every quarter cycle of each kind of access; runs ``ring_reset`` and ``core_reset``

@@ -274,7 +274,7 @@ The block assumes the budgets below outside each port, taken from the specificat
 Resets
 ------
 
-Each clock domain has its own active-low reset port. A reset is asserted asynchronously and released through a two-stage synchronizer, two cycles of the receiving clock after the port rises. Each reset port must be held low for at least 20 ns, so that every synchronizer of it sees the pulse in the slowest receiving clock. The specification (section Resets) gives the internal effect of each.
+Each clock domain has its own active-low reset port. A reset is asserted asynchronously and released through a two-stage synchronizer, two cycles of the receiving clock after the port rises. Each reset port must be held low for at least 40 ns, so that every synchronizer of it sees the pulse in the slowest receiving clock and a ring request sent just before the ring node sees a core reset still reaches the core inside it. The specification (section Resets) gives the internal effect of each.
 
 .. list-table::
    :header-rows: 1

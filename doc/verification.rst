@@ -189,7 +189,7 @@ Most of the gain is the sine table: the cells of the other runs are at most 60 H
 
 Three reachable places stay unreached, because a run that reaches them would add little else:
 
-- the wrap of the deskew's marker count at 40, which needs an outage of 40 subframes (with step 0x0F these could be 40 short subframes while one lane is held in reset, which would also bring the second review's case 3 to the top level; not done yet),
+- a marker window of the deskew that closes unaligned and is counted, which needs an outage across a full-length marker, since the outage runs realign at step 0x0F's moved marker (the lane-side unit bench reaches it, see Checks of the RTL mends),
 - a stream timer that wraps at the end of symbol 13 without meeting its restart, which only happens when ``cell_timing`` is rewritten in mid-subframe,
 - the clamp of the timing estimate at 254, which needs a path 255 samples late.
 
@@ -254,10 +254,10 @@ Survivor 12 also showed that the bench did not check the cycle in which a domain
 
 On copies of the RTL whose core and ring reset synchronizers release one cycle late, ``core_reset`` fails on ``wave_ready`` and ``ring_reset`` on the missing answer. On a copy whose synchronizers release one cycle early, ``core_reset`` fails on ``wave_ready`` and ``ring_reset`` on the answer to the dropped frame. The lanes take no transfer of this kind, and their check is the count of survivor 12, which does not depend on the exact cycle.
 
-Functional ECO
-~~~~~~~~~~~~~~
+Tracker change and the RTL mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker ECO (Buttress-CRSIC interface, Ring writes during an update) has its own draw, made by sign-off's mutant check on the patched RTL and bench with ``signoff run signoff/crsic_eco.toml --only lock,design,bench,mutants,coverage``. It caught 29 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 26 and 14. The patch adds mutation sites, so the draw is not quite release 1.1's. Mutant 9 is the new selection of the standing integrator and is caught, and in control logic the new flag reload of the finishing steps takes number 95. Three of the survivors are release 1.1's, at the same places in the RTL and numbered one higher in control logic, and two are in the new logic.
+The tracker change (Buttress-CRSIC interface, Ring writes during an update) and the four RTL mends add mutation sites, so the draw is not quite release 1.1's. Sign-off's mutant check on the RTL and the patched bench (``signoff run signoff/crsic.toml --only lock,design,bench,mutants,coverage``) caught 28 of 30 mutants over all modules and 16 of 20 in control logic, against bars of 26 and 14. Coverage was 99.7% of lines (1,905 of 1,910) and 99.6% of branches (1,089 of 1,093).
 
 .. list-table::
    :header-rows: 1
@@ -270,55 +270,62 @@ The tracker ECO (Buttress-CRSIC interface, Ring writes during an update) has its
      - 3
      - antenna 3's decoder no longer corrects data bit 16
      - equivalent at the ports
-   * - 98
+   * - 97
      - 97
      - ``load_stream`` loaded in every cycle but a first beat's (waveform load)
      - equivalent under the port rules
-   * - 107
+   * - 106
      - 106
      - ``tap_read_data`` loaded in every cycle but a ring write's store write (tracker)
      - equivalent at the ports
-   * - 95
+   * - 10
+     - none
+     - stream 0's ``word_taken`` ignores the enable, so only a correlation holds the gate open after a disable (top level)
+     - equivalent at the ports, see below
+   * - 94
      - none
      - ``timing_kept``, ``integrator_kept`` and ``frequency_kept`` reloaded at counts 1 to 6 and held at count 0 (tracker)
      - caught by the tracker bench (20 of 110 cases)
-   * - 104
+   * - 103
      - 103
      - the tracker's write of stream 0's ``timing`` at count 3 wins over a ring write in the same cycle (tracker)
      - caught by the tracker bench (1 of 110 cases)
 
-The patch does not touch the decoder, the waveform load or the tracker's tap read path, so the reasons given above for survivors 3, 97 and 106 hold for 3, 98 and 107.
+The mends do not touch the decoder, the waveform load or the tracker's tap read path, so the reasons given above for survivors 3, 97 and 106 hold.
 
-Survivor 104 is named after the ring write's condition, but the ring write itself is kept. In the netlist that sign-off mutates, ``timing_value[0]`` has two write enables, one for the ring write and one for the tracker's write at count 3, and the tracker's enable carries ``!write_timing[0]`` so that the ring write wins. The mutant ties that term to 0 in the tracker's enable only. Both enables then fire when the core takes a ring write of stream 0's ``timing`` at count 3, and the tracker's write, which comes last in the netlist, stands. A ring write at counts 0 to 2 sets ``timing_kept`` and is not affected, and neither is any write outside the finishing steps.
+Survivor 10 takes the enable out of ``word_taken``, which keeps a stream's clock gate open after a disable until the word in flight is done. The gate is also held open by ``estimate_enable``, which is loaded at each combiner take with the enable that the word had at its ``sample_valid``. The two differ only when a stream is disabled within 31 cycles of the first word that it took enabled, before that word's take. An enable and a disable are two ring writes, and a ring frame alone takes 8 cycles of ``ring_clk`` (85 core cycles), so at the ports ``estimate_enable`` is always set by the time a disable arrives, and the mutant closes the gate in the same cycle as the design. Sign-off's proof did not decide it in its time, so it counts against the bar.
 
-The ``taps`` run writes stream 0's ``timing`` three times, 10 in the setup, 12 at sample 2,300 and 10 at sample 5,100, and reads it just before the last write and twice after it. We built the RTL bench outside the repository with a monitor bound into the tracker, which prints the core cycle of every ring write of ``timing``, ``integrator`` and ``frequency`` and of every finishing step, and ran the twelve runs from seed 1 as sign-off does. In ``taps`` the core takes the three writes in cycles 1,612, 107,257 and 204,869, and stream 0's only finishing steps take cycles 194,921 to 194,927. The write of 12 comes 87,664 cycles before count 0, so the update moves it to 11, which the read at sample 5,100 expects. The last write comes 9,948 cycles after count 0 and stands. Count 3 meets no ring write, so the mutant reads back the same values as the design. In none of the twelve runs does a ring write of one of the three registers come within 9,948 cycles of count 0 of its own stream.
+Survivor 103 is named after the ring write's condition, but the ring write itself is kept. In the netlist that sign-off mutates, ``timing_value[0]`` has two write enables, one for the ring write and one for the tracker's write at count 3, and the tracker's enable carries ``!write_timing[0]`` so that the ring write wins. The mutant ties that term to 0 in the tracker's enable only. Both enables then fire when the core takes a ring write of stream 0's ``timing`` at count 3, and the tracker's write, which comes last in the netlist, stands. A ring write at counts 0 to 2 sets ``timing_kept`` and is not affected, and neither is any write outside the finishing steps.
 
-Survivor 95 inverts ``count == 3'd0`` in ``finish_read``. Each of the three flags is then reloaded at counts 1 to 6 with only the write of that cycle, so at the count where it is read it remembers only a write of the cycle before. Ring writes of ``timing`` at counts 0 and 1, of ``integrator`` at counts 0 and 1 and of ``frequency`` at counts 0 to 4 are replaced by the update's own values, which is the fault that the ECO removes, and an ``integrator`` written at count 4 no longer stops the update's frequency write. A flag set before count 0 is held through count 0 and cleared at count 1, which is earlier than any count that reads it, so writes outside the finishing steps keep their outcome.
+Survivor 94 inverts ``count == 3'd0`` in ``finish_read``. Each of the three flags is then reloaded at counts 1 to 6 with only the write of that cycle, so at the count where it is read it remembers only a write of the cycle before. Ring writes of ``timing`` at counts 0 and 1, of ``integrator`` at counts 0 and 1 and of ``frequency`` at counts 0 to 4 are replaced by the update's own values, and an ``integrator`` written at count 4 no longer stops the update's frequency write. A flag set before count 0 is held through count 0 and cleared at count 1, which is earlier than any count that reads it, so writes outside the finishing steps keep their outcome.
 
-We add no top-level step for either survivor. Both change only a ring write that the core takes inside the finishing steps, and the ports cannot aim a write there (design review, item E3). The specification places the finishing steps after the stream's last tap write and puts about 200 cycles on the update, so no port shows count 0 to the cycle, and a step timed by the RTL's own cycle counts would test the implementation and not the specification. With the bench that the draw built on the mutated netlist, all twelve runs pass with mutant 95, with mutant 104 and with no mutant.
+We add no top-level step for survivors 94 and 103. Both change only a ring write that the core takes inside the finishing steps, and the ports cannot aim a write there (design review, item E3). The windows are tested by the tracker bench (``make tracker-bench``), which aims a write of each register of streams 0 and 2 at each count and before and after the steps. Each mutation was made by hand on a copy of the tracker outside the repository, and the tracker bench failed on it in the cases given above. It also fails 32 of its 110 cases on release 1.1's tracker (``make tracker-bench-base``), which loses ring writes at counts 0 to 6.
 
-The windows are tested by the tracker bench, which aims a write of each register of streams 0 and 2 at each count and before and after the steps. We made each mutation by hand on a copy of the patched tracker outside the repository and ran the tracker bench on it as ``make eco-tracker-bench`` runs it. Mutant 104 was written as the netlist has it, with two enables and the tracker's last.
+Checks of the RTL mends
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mend has a check in the test patches, and each check was run on the RTL before the mend (the tracker change in place) and after it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Tracker
-     - Cases failed
-     - Failing cases
-   * - patched
-     - 0 of 110
-     - none
-   * - patched, mutant 95
-     - 20 of 110
-     - ``timing`` written at counts 0 and 1, ``integrator`` at counts 0, 1 and 4, ``frequency`` at counts 0 to 4, in streams 0 and 2
-   * - patched, mutant 104
-     - 1 of 110
-     - stream 0's ``timing`` written at count 3 reads 101, the moved value, instead of the written 50
-   * - release 1.1
-     - 32 of 110
-     - ``timing`` written at counts 0 to 2, ``integrator`` at counts 0 to 6, ``frequency`` at counts 0 to 5, in streams 0 and 2
+   * - Fault
+     - Check
+     - Before the mend
+   * - subframe number moved by a change of reference lane or a K28.3 lost or added on one lane
+     - lane-side unit bench (``make unit-frontend``), scenarios 0 and 1 (lane 0 16 symbols late): lane 0 down for 40 ns and for 600 us between its and lane 1's write of one marker, lane 0 back just ahead of its marker, a K28.5 in place of a K28.3 and a K28.3 in place of a K28.5 on lane 0; each step checks the number over the next subframe
+     - scenario 1 fails all five steps (for example "lane 0 down for 40 ns between two writes of one marker leaves subframe number 36, expected 37"); scenario 0 fails four, since B needs the skew
+   * - word emitted as alignment falls leaves uncancelled
+     - a lane reset timed on the emission of a word in ``lane_reset`` (sample 2,799, streams 1 to 3 cancelling) and ``core_reset`` (sample 3,503); every word emitted before it must leave as the model gives it, or not at all
+     - both fail (``lane_reset``: "the word of sample 2799 is 0490fabf..., expected 061c026c...")
+   * - stale estimate at an enable
+     - ``mbsfn``: stream 3 disabled 200 samples into its cancelled symbol and enabled after sample 4,900, and ``core_reset``: stream 2 first enabled in a reference symbol that started while it was disabled; the words around the enable must leave as received or as the model gives them, and ``sample_cycles`` must read 0 or 32
+     - ``mbsfn`` fails ("the word of sample 4911 is f0a7fbcb..., received as f579fc87..."); the ``core_reset`` step fails only from all-ones and random starts, as gate-level simulation and mutants run it, since from zeros the estimate register holds 0
+   * - far-reset qualifiers
+     - sign-off's crossing check, with the reset entry narrowed to the reset synchronizers whose domains the reset clears; the unit bench of the ring node and register file (``make unit-ring-reset``) with ring and core resets at every quarter cycle of an access of each kind (3,840 cases)
+     - the crossing check fails on the two far-reset synchronizers; the unit bench passes, since in zero-delay simulation every flop that reads one net sees the same value at an edge
 
-Survivor 104 is release 1.1's survivor 103, and its argument has to be made again. Release 1.1 kept it because its tracker lost a ring write of ``timing`` at counts 0 to 2 anyway, so a design that wrote :math:`\tau` one cycle later would lose the same writes as the mutant. The tracker bench shows that window on release 1.1's tracker, whose ``timing`` cases fail at counts 0 to 2 and pass at count 3. The patched tracker has no such window. It passes every position of every register, so a ring write taken from count 0 on always stands, and a design that meets the specification may lose no write at count 3 either. The mutant can therefore be told from every such design, but only by aiming a write at count 3, which the tracker bench does and the ports cannot. It fails the tracker bench at exactly that case. Survivors 95 and 104 still count against the bar of 14 of 20 in sign-off's draw, which runs only the top-level bench, and the draw meets that bar with 16.
+The ring bench was seen to fail on five hand-made faults of the register file and ring node, one for each outcome that the fault can give (a port left in the tap wait, a tap request held outside it, a register half written, an answer to an access not performed, an answer sent twice). Its reset section repeats the top's by hand.
 
 Run times
 ---------
