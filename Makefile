@@ -161,7 +161,7 @@ include flow/handoff.mk
 # patches applied, in build/source.
 SOURCE_DIR   := $(BUILD_DIR)/source
 TEST_PATCHES := tests/patches/tracker_bench.patch tests/patches/bench.patch tests/patches/frontend.patch \
-  tests/patches/ring_reset.patch tests/patches/cancel.patch
+  tests/patches/ring_reset.patch tests/patches/cancel.patch tests/patches/ring_cut.patch
 
 .PHONY: source tracker-bench tracker-bench-base cases-check-copy
 

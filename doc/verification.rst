@@ -151,7 +151,7 @@ Bad inputs
      - 0x0C at ``id``, which exists
      - the answer carries status 0, not 2
    * - ``bad_cut``
-     - 0x0E with the reset at the 64th core edge, after the node has started its answer
+     - 0x0E with the reset at the 70th core edge, after the node has started its answer
      - the answer has started, and the monitor sees a frame of one byte leave the node
    * - ``bad_cut_write``
      - 0x0E writing ``cell_timing`` of stream 3 with the reset at the sixth core edge, after the write is done, then 0x0A expecting the reset value

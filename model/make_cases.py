@@ -1236,7 +1236,7 @@ RUNS = {
 # subframe grid moved to a block that the transmitters have already sent.
 BAD_SCRIPTS = {
     "bad_unmapped": [(0x0C, 0, model.REG_ID, 0)],
-    "bad_cut": [(0x0E, 300, model.REG_ID, 64), (0x09, 0, 1000, 0)],
+    "bad_cut": [(0x0E, 300, model.REG_ID, 70), (0x09, 0, 1000, 0)],
     "bad_cut_write": [(0x0E, 300, 0x1234 << 16 | stream_register(3, CELL_TIMING), 0x106),
                       (0x0A, 1, stream_register(3, CELL_TIMING), 0)],
     "bad_frame": [(0x08, 32, 0, 0), (0x01, 160, 0, 0), (0x0F, 64, 0, 0)],
