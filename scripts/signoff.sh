@@ -35,20 +35,19 @@ fails() {
 step source make source
 step eco make eco
 step layout make finish
-step handoff make handoff
-step area-breakdown make area-breakdown
 
-# TESTBENCH COPY AND UNIT BENCHES
-step tracker-bench make tracker-bench
-step tracker-bench-base make tracker-bench-base
-step cases-check-copy make cases-check-copy
-step unit-frontend make unit-frontend
-step unit-ring-reset make unit-ring-reset
-
-# OWN CHECKS
-# They read only the final database and its netlists, so they run beside the sign-off command. Their
-# output and counts are kept apart and added after it.
+# VIEWS, UNIT BENCHES AND OWN CHECKS
+# They read only the final database, its netlists and the testbench copy, so they run beside the sign-off
+# command. Their output and counts are kept apart and added after it.
 own_checks() {
+    step handoff make handoff
+    step area-breakdown make area-breakdown
+    step tracker-bench make tracker-bench
+    step tracker-bench-base make tracker-bench-base
+    step cases-check-copy make cases-check-copy
+    step unit-frontend make unit-frontend
+    step unit-ring-reset make unit-ring-reset
+
     step scan-check make scan-check
     step reset-check make reset-check
     step reset-check-final make reset-check-final

@@ -4,7 +4,7 @@ Buttress-CRSIC is the time-domain reference-signal interference canceller of an 
 
 ![Routed layout](runs/layout.png)
 
-**Release 1.2 is in progress and not signed off.** It changes the tracker so that a ring write of `timing`, `integrator` or `frequency` taken during a stream's finishing steps stands (`doc/interface.rst`, Ring writes during an update), made as an ECO on release 1.1's routed database (`doc/plan.rst`, Functional ECO). Its patches, ECO stages, sign-off configuration (`signoff/crsic_eco.toml`) and `make signoff` have landed. The tracker bench passes on the patched tracker and fails 32 of its 110 cases on release 1.1's, and the patched design passes sign-off's lock, design, bench, coverage and mutant checks (`make ci`). The first part of the release run, release 1.1's database rebuilt from an empty build folder, took 3 h 51 min (run 16, `runs/r16-tracker-eco.rst`). The ECO's first trial on it missed setup at SS by 363.6 ps through the copied `loop_term` add, because a ring write of `integrator` taken at count 4 had to pass the add in the cycle of the write. The specification now gives such a write the outcome of a write at counts 5 and 6, and the second trial's repaired cone reads -43.8 ps at SS before its route. The route of the touched nets with every other net held stopped at 72 violations in the first trial, so the ECO's final database, its sign-off and the own checks on it have not run. Until release 1.2 lands, release 1.1 below is the signed-off block.
+**Release 1.2 is in progress and not signed off.** It carries the tracker change, so that a ring write of `timing`, `integrator` or `frequency` taken during a stream's finishing steps stands (`doc/interface.rst`, Ring writes during an update), and mends four RTL faults: the subframe number after a change of reference lane inside the skew or a K28.3 lost or added on one lane, a word emitted as alignment falls that left uncancelled, a stale estimate at a stream enable, and the far-reset qualifiers of the register ring (`doc/design_review.rst`, rows R2-3 and C1; `doc/verification.rst`, Checks of the RTL mends). All five changes are in the RTL and are laid out together in one new run from synthesis (run 17, `runs/r17-rtl-mends.rst`). The scripts and sign-off configuration of the ECO that made the tracker change on release 1.1's routed database are kept in `eco/`, outside the build and CI, and run at commit `2fba883`. Until release 1.2 lands, release 1.1 (`f1035a3`) below is the signed-off block, and its RTL is no longer the one that `make` builds.
 
 This is **release 1.1**, commit `f1035a3` (tag `v1.1`, where the repository carries tags). Its README, integration notes, `runs/signoff.csv` and picture come from run 15. The block is **signed off**: the `signoff` command gives SIGNOFF PASS and every own check passes, utilization included (57.93% against the 58% bound).
 
@@ -60,14 +60,12 @@ The macros have a typical-only Liberty view, which sign-off derates by 10%, so e
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage, the bench's failure on bad case folders, the flow through placement with the early sign-off and the floorplan check, and the own checks' failures on bad inputs |
-| `make signoff` | from a clean checkout: release 1.1's database, the tracker ECO on it with its GDS and hand-off views, `signoff` on the ECO configuration with every own check on the ECO's database beside it (and their failures on bad inputs), then `signoff` on the base configuration, which compares the rebuilt base with release 1.1's record. It runs on 12 threads, the default (`NUM_CORES`), with which every released figure was made; the detailed route depends on the thread count. Every stage is skipped when the content of its inputs is unchanged, so a run stopped after the base's final database resumes there. The base alone took 3 h 51 min from an empty folder in run 16, 48.4 GB at the peak in its ECO's route, which needed all three attempts (`runs/r16-tracker-eco.rst`); each stage appends its time and peak memory to `build/flow/logs/times.txt` and `build/eco/flow/logs/times.txt` |
+| `make ci` | the test command: the testbench copy, sign-off lock, design, bench, mutants and coverage, the bench's failure on bad case folders, the copy's case folders against the model, the tracker bench (and its failure on release 1.1's tracker), the two unit benches, the flow through placement with the early sign-off and the floorplan check, and the own checks' failures on bad inputs |
+| `make signoff` | from a clean checkout: the testbench copy, the flow to GDS, the hand-off views and the area breakdown, the tracker bench and unit benches, then `signoff` with every own check on the final database beside it (and their failures on bad inputs). It runs on 12 threads, the default (`NUM_CORES`), with which every released figure was made; the detailed route depends on the thread count. Every stage is skipped when the content of its inputs is unchanged, so a stopped run resumes at the stage it was in. Each stage appends its time and peak memory to `build/flow/logs/times.txt` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages; each reruns only when the content of its inputs changes. `grt` is global route with its repairs, `route` the detailed route. `eco` repairs the routed database by cell flavor (threshold voltage of late clock leaves, of registers at setup misses, of drivers over the slew limit and of cells on hold misses) and applies the swaps to the routed wires as the router left them; then adds the shift-mode hold buffers that a session of its own finds at FF, and the slew and hold buffers that flavors cannot give, and routes their nets again (`ECO_NEW_CELLS`), with up to three attempts where the router stops at a pin without an access point. Last, a session of its own times the ECO database on the ECO's extraction and gives SLVT to the slowest cells of any path still short of 5 ps of setup |
-| `make eco-source`, `eco-synth` | the patched copy of the RTL and tests in `build/eco/source` (patches in `eco/`), and its synthesis with the base's script and settings |
-| `make eco-tracker-bench`, `eco-tracker-bench-base` | the tracker bench: ring writes of `timing`, `integrator` and `frequency` aimed at every count of the finishing steps; passes on the patched tracker, and the second target passes only where the bench reports failed cases on release 1.1's tracker |
-| `make eco-cones`, `eco-scan`, `eco-repair`, `eco-route`, `eco-final`, `eco-finish`, `eco-handoff` | the ECO's stages on release 1.1's final database, each with its own stamp and database in `build/eco/flow/results`, then the GDS and the hand-off views from the ECO's database |
-| `make eco-frozen-list`, `eco-cases-check` | the sign-off configuration's list of removed and new cells against the build, and the patched bench's case folders against the model |
-| `make eco-scan-check`, `eco-reset-check`, `eco-reset-check-final`, `eco-gray-report`, `eco-clock-report`, `eco-check-floorplan-final` | the own checks on the ECO's database |
+| `make source` | the testbench copy in `build/source`: the locked testbench and case folders with the test patches of `tests/patches/` applied; sign-off and the unit benches read it |
+| `make tracker-bench`, `tracker-bench-base` | the tracker bench: ring writes of `timing`, `integrator` and `frequency` aimed at every count of the finishing steps; passes on the tracker, and the second target passes only where the bench reports failed cases on release 1.1's tracker (`eco/tracker.patch` taken back out of a copy) |
+| `make unit-frontend`, `unit-ring-reset` | the lane side alone over outages that span markers, with the subframe number checked on every word (two skew scenarios, about 2 minutes), and the register-ring node with the register file under ring and core resets at every quarter cycle of an access |
 | `make handoff` | the hand-off views in `build/flow/handoff` (GDS, abstract, netlist, SPEF, a Liberty model and a stand-alone SDC per mode and corner, Gray reports), each read back once by the tool that uses it; `doc/integration.rst` describes them |
 | `make scan-check` | shifts zeros, ones and a random pattern through all eight chains of the final netlist |
 | `make reset-check`, `make reset-check-final` | four-state reset simulation (Icarus) of the synthesized or final netlist: no control output unknown after reset |
@@ -77,6 +75,7 @@ The macros have a typical-only Liberty view, which sign-off derates by 10%, so e
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE`, default `6_final`) |
 | `make bench`, `make mutants` | the twelve bench runs, and mutants with coverage, through sign-off |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make cases-check-copy` | the testbench copy's case folders against the model (`make_cases.py --eco`) |
 
 `build/` holds every result and may be a link to a cache folder.
 
