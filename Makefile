@@ -125,10 +125,10 @@ $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
 	  [ $$attempt -lt 3 ] && [ -s $(RESULTS)/5_3_eco.unroute ] || exit 1; \
 	done
 
-# SETUP BY FLAVOR AFTER THE NEW CELLS
+# SETUP AND HOLD BY FLAVOR AFTER THE NEW CELLS
 # Times the ECO database on the parasitics of the ECO's own extraction after its route, and swaps flavors only.
 $(STAMPS)/eco_setup: $(RESULTS)/5_3_eco.odb FORCE
-	@$(STAMP) $@ "$(NUM_CORES) $(ECO_SETUP_MARGIN) $(ECO_SETUP_CELLS) $(ECO_SETUP_HOLD_ROOM)" $< $(RESULTS)/5_3_eco_cells.spef $(ECO_SETUP_TCL) $(SDC_FUNC)
+	@$(STAMP) $@ "$(NUM_CORES) $(ECO_SETUP_MARGIN) $(ECO_SETUP_CELLS) $(ECO_SETUP_HOLD_ROOM) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SETUP_ROOM)" $< $(RESULTS)/5_3_eco_cells.spef $(ECO_SETUP_TCL) $(SDC_FUNC)
 
 $(RESULTS)/5_4_eco_setup.odb: $(STAMPS)/eco_setup
 	$(TIMED) $(OPENROAD) -log $(LOGS)/5_4_eco_setup.log flow/eco_setup.tcl

@@ -83,5 +83,50 @@ proc setup_by_flavor {margin hold_room cells_per_path rounds} {
 set swapped [setup_by_flavor $::env(ECO_SETUP_MARGIN) $::env(ECO_SETUP_HOLD_ROOM) $::env(ECO_SETUP_CELLS) 4]
 puts "ECO setup: $swapped cells swapped to SLVT"
 report_stage $report "after the setup swaps"
+
+# HOLD BY FLAVOR ON THE ECO DATABASE
+# The first session mends hold before the new cells and their route, so an endpoint can still fall short on
+# these parasitics (run 17: -3.25 ps). Along each path short of the hold
+# margin, the data-path cell nearest the endpoint that is not yet RVT and keeps the setup room takes the next
+# slower flavor. The launching register counts as a data-path cell.
+proc hold_by_flavor {margin room rounds} {
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend paths [lmap point [get_property $end points] {get_property $point pin}]
+    }
+    if {[llength $paths] == 0} break
+    set chosen {}
+    foreach pins $paths {
+      foreach pin [lreverse $pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $chosen [$inst getName]] || [regexp {^(clock_|eco_skew_)} [$inst getName]] ||
+            [string match ICG* $master] || ![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> cell flavor]} continue
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < $room} continue
+        dict set chosen [$inst getName] ${cell}_ASAP7_75t_[dict get {SL L L R} $flavor]
+        break
+      }
+    }
+    dict for {name master} $chosen {
+      replace_cell [string map {\\ {}} $name] $master
+    }
+    read_spef $::env(RESULTS)/5_3_eco_cells.spef
+    incr total [dict size $chosen]
+    puts [format "ECO hold: round %d, %d endpoints below %s ps, %d cells to a slower flavor, worst hold now %.2f ps" \
+      $round [llength $paths] $margin [dict size $chosen] [sta::worst_slack -min]]
+    if {[dict size $chosen] == 0} break
+  }
+  return $total
+}
+
+set swapped [hold_by_flavor $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_ROOM) 4]
+puts "ECO hold: $swapped cells to a slower flavor"
+report_stage $report "after the hold swaps"
 save_stage 5_4_eco_setup
 puts [exec grep -A3 "^==\\|^tns\\|^wns\\|^worst" $report]
