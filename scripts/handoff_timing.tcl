@@ -177,6 +177,10 @@ if {[llength $failures] == 0} {
   puts $report [format "%-20s %-10s %-8s %9s %9s %11s %7s  %s" Port Clock Arc Model Block "Model-Block" Margin Result]
   foreach row $rows {
     lassign $row port clock arc value
+
+    # In functional mode the constraints bound the reset ports by set_max_delay alone, with no clock, so the
+    # block has no recovery figure to set against the model's. Shift mode times them against its clock.
+    if {$mode eq "func" && [string match *_rst_n* $port]} continue
     set object [get_ports -quiet $port]
     set clocks [get_clocks -quiet $clock]
     if {[llength $object] != 1 || [llength $clocks] != 1} {
