@@ -227,5 +227,15 @@ Every run that decided something, in order. Timing is at the slow corner (SS, 0.
      - 0 in the base's detailed route
      - 519 cells added and 226 removed by the ECO, then 339 and 185
      - r16-tracker-eco.rst
+   * - run 17, the four RTL mends and the tracker change, laid out from synthesis (release 1.2)
+     - ``1491aa9`` (stages), ``d0df693`` (ECO's last session, sign-off)
+     - sign-off: SIGNOFF PASS, 27 passed; the first sign-off, before the last session's hold pass, failed on -1.6 ps of hold at FF
+     - +6.54
+     - 0
+     - +5.50
+     - none
+     - 0
+     - 18,625 um2 of cells, 57.92%; 79.0 mW
+     - r17-rtl-mends.rst
 
 Report excerpts of the placements are in ``place-first-rtl.txt`` and ``place-repair.txt``, with their pictures. ``place.png`` is the picture of the latest placement.

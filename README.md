@@ -4,49 +4,45 @@ Buttress-CRSIC is the time-domain reference-signal interference canceller of an 
 
 ![Routed layout](runs/layout.png)
 
-**Release 1.2 is in progress and not signed off.** It carries the tracker change, so that a ring write of `timing`, `integrator` or `frequency` taken during a stream's finishing steps stands (`doc/interface.rst`, Ring writes during an update), and mends four RTL faults: the subframe number after a change of reference lane inside the skew or a K28.3 lost or added on one lane, a word emitted as alignment falls that left uncancelled, a stale estimate at a stream enable, and the far-reset qualifiers of the register ring (`doc/design_review.rst`, rows R2-3 and C1; `doc/verification.rst`, Checks of the RTL mends). All five changes are in the RTL and are laid out together in one new run from synthesis (run 17, `runs/r17-rtl-mends.rst`). The scripts and sign-off configuration of the ECO that made the tracker change on release 1.1's routed database are kept in `eco/`, outside the build and CI, and run at commit `2fba883`. Until release 1.2 lands, release 1.1 (`f1035a3`) below is the signed-off block, and its RTL is no longer the one that `make` builds.
+This is **release 1.2**, laid out in run 17. It carries the tracker change, so that a ring write of `timing`, `integrator` or `frequency` taken during a stream's finishing steps stands (`doc/interface.rst`, Ring writes during an update), and mends four RTL faults: the subframe number after a change of reference lane inside the skew or a K28.3 lost or added on one lane, a word emitted as alignment falls that left uncancelled, a stale estimate at a stream enable, and the far-reset qualifiers of the register ring (`doc/design_review.rst`, rows R2-3 and C1; `doc/verification.rst`, Checks of the RTL mends). All five changes are in the RTL and were laid out together from synthesis, with release 1.1's flow, settings and outline. The block is **signed off**: the `signoff` command gives `SIGNOFF PASS crsic: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), and every own check that `make signoff` runs passes. The first hand-off read-back failed on `ring_rst_n`, a reset port that the read-back could not compare in functional mode; the read-back was corrected at `27d92d6` and then passed (`runs/r17-rtl-mends.rst`). The scripts and sign-off configuration of the ECO that made the tracker change on release 1.1's routed database are kept in `eco/`, outside the build and CI, and run at commit `2fba883`.
 
-This is **release 1.1**, commit `f1035a3` (tag `v1.1`, where the repository carries tags). Its README, integration notes, `runs/signoff.csv` and picture come from run 15. The block is **signed off**: the `signoff` command gives SIGNOFF PASS and every own check passes, utilization included (57.93% against the 58% bound).
+Every figure below is from run 17 (`runs/r17-rtl-mends.rst`), on 12 threads (the default) in a checkout and build folder of its own. `make finish` built every stage from an empty folder with the stage inputs of `1491aa9`, which are those of this release except the ECO's last session. That session, the final database and the GDS ran again at `d0df693` with its new hold pass, after a first sign-off had read -1.6 ps of hold at FF. `make signoff` was stopped during its first sign-off, so its steps then ran as separate commands at `d0df693`: `signoff run signoff/crsic.toml --record`, and beside it the hand-off views, the area breakdown, the unit benches and the own checks. The hand-off read-back ran again at `27d92d6`, whose only change is that read-back. The stages took 2 h 36 min to the GDS at a peak of 48.4 GB in the ECO's route, which needed one attempt; sign-off took 49 min beside the own checks.
 
-Every figure below is from run 15 (`runs/r13-area-recovery.rst`), `make signoff SIGNOFF_ARGS=--record` on a clean checkout of `69d437d`, on 12 threads (the default). Its build folder started with copies of run 13's results and stamps up to placement: run 13 built those stages in an empty folder from inputs that are the same files in `69d437d`, so the stamps matched and run 15 began at the clock tree. The machine's session ended during run 15's ECO, and the same command, started again, rebuilt the ECO stage from its start and ran on to the end. The commits since `69d437d` change only records, documents, the picture, `runs/signoff.csv` and `signoff/pending`, so no input of a stage differs in this release. The run's `signoff` gave `SIGNOFF PASS crsic: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record; the lock is N/A because sign-off found no lock to compare beside that checkout, and `signoff lock` in the working tree gives LOCK PASS), and the own checks gave 21 passed, 0 listed as pending, 0 failed. With `signoff/pending` removed, `signoff run signoff/crsic.toml --release` on the same build gave `SIGNOFF PASS crsic: 28 passed` (its record check, which compares the build's figures with `runs/signoff.csv`, passed 18 of 18 items).
-
-**Since release 1.0** the flow shares the clock tree's delay chains at branch inputs, marks the clock trunk's nets as clock nets before the tree's balance, sets its hold margins from the measured error of each stage's estimate, steps placement's repair buffers down a size at global route (clock-network buffers excepted), mends setup by flavor after the ECO's new cells, and writes the hand-off models without counting the output load twice (`runs/r13-area-recovery.rst`, `doc/plan.rst`). Against release 1.0 (run 12), utilization fell from 58.93% to 57.93%, workload power from 89.5 to 79.4 mW (clock 22.8 to 13.2 mW), and `core_clk` skew from 70.1 to 69.6 ps at SS with its latest register 8 ps earlier (330.4 ps against 338.1). Run 13, the first attempt, also reached 57.93% but failed sign-off on setup and the clock report on skew; run 14 was stopped in its detailed route.
-
-**RTL freeze**: the RTL is frozen as of `876c9a0` and unchanged since. Synthesis gives 118,328 cells and 16,923.4 um2 of cell area (ABC's buffers removed), the macros take 28,651.9 um2, the core is 321.03 x 255.96 um in a die of 325.35 x 260.28 um (1.25:1), and utilization is 55.85% at the floorplan. From now on an RTL change needs a reason from a report, a review or a failing test. The cell count is far above the plan's 51,000 at every value of `STREAMS`. The block keeps `STREAMS` = 4, because the plan's nine SRAMs, its floorplan and the four-stream workload need it; most of the cells are in the four regenerators (two complex multipliers, a phase multiplier and two sine tables each, about 25,000 cells).
+**RTL freeze**: the RTL was frozen as of `876c9a0`. It has since changed for the tracker change and the four mends, each with a failing check behind it. Synthesis gives 118,735 cells and 16,942.3 um2 of cell area (ABC's buffers removed; release 1.1: 118,328 and 16,923.4 um2), the macros take 28,651.9 um2, the core is 321.03 x 255.96 um in a die of 325.35 x 260.28 um (1.25:1), and utilization is 55.88% at the floorplan. The cell count is far above the plan's 51,000 at every value of `STREAMS`. The block keeps `STREAMS` = 4, because the plan's nine SRAMs, its floorplan and the four-stream workload need it; most of the cells are in the four regenerators (two complex multipliers, a phase multiplier and two sine tables each, about 25,000 cells).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF PASS, 27 checks passed, 7 not applicable; `signoff run --release` on the same build, with no pending list: SIGNOFF PASS, 28 passed (record check 18 of 18) | run 15, `69d437d` |
-| Setup at SS, 941.176 ps, 5% OCV, 3% uncertainty | slack at least 0 | met, +5.78 ps at `smp_data[6]_reg` (TT +153.9, FF +223.9) | run 15 sign-off, `69d437d` |
-| Hold in `func` at SS, TT, FF | slack at least 0 | met: +17.98, +10.42, +3.75 ps; the FF figure is the input path from `ring_in_data[6]` | run 15 sign-off, `69d437d` |
-| Hold in `shift` | slack at least 0 | met: +17.98, +10.42, +5.29 ps at SS, TT, FF | run 15 sign-off, `69d437d` |
-| Slew | at most 320 ps | met (electrical, 13 of 13 items) | run 15 sign-off, `69d437d` |
-| Port buffers | one at every digital port | met | run 15 sign-off, `69d437d` |
-| Clock-domain crossings | every crossing listed and proved by structure | all 9 entries pass | run 15 sign-off, `69d437d` |
-| Equivalence, RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 items. Both compare with `scan_en` = 0 only and leave the `scan_out` ports out (the scan check covers shift); `rtl` is not a full proof, since 30 of its 54,290 compare points (the rotator's `phase_index` bits of stream 1) rest on 20,000 random cycles | run 15 sign-off, `69d437d` |
-| Bench runs on RTL | all pass | 20 of 20 items | run 15 sign-off, `69d437d` |
-| Bench runs on the synthesized and final netlists (gatesim) | all pass from random starts | 24 of 24 | run 15 sign-off, `69d437d` |
-| Coverage over all runs | 90% of lines and branches | 99.8% of lines, 99.6% of branches (6 of 6 items); exclusions reasoned in `signoff/coverage.toml` | run 15 sign-off, `69d437d` |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 17 of 20 (survivors 3, 97, 103, 106) | run 15 sign-off, `69d437d` |
-| Cancel cycles per sample (`sample_cycles`) | at most 34 | 32 | run 15 sign-off, bench `workload`, `69d437d` |
-| Update cycles (`update_cycles`) | at most 151,500 | 90,936 | run 15 sign-off, bench `workload`, `69d437d` |
-| `core_clk` insertion at each corner, derated | at most 350 ps | 330.4 ps at SS, 219.3 ps at FF | run 15, `make clock-report`, `69d437d` |
-| Lane clock insertion | at most 350 ps | 195.2 ps at SS at worst | run 15, `make clock-report`, `69d437d` |
-| Skew per domain | at most 80 ps | `core_clk` 69.6 ps at SS, 40.1 at FF; lanes 15.1 to 17.3 ps at SS. Sign-off's `clock_skew_ns` of 90.1 ps is `core_clk` in shift mode, where the lane and ring registers hang on it behind the muxes; in `func` the same measure gives 74.2 ps (`doc/plan.rst`, clock tree; `doc/integration.rst`, Clocks) | run 15, `make clock-report`, `69d437d` |
-| Gray pointer buses at the first synchronizer | spread at most 250 ps, each bit at most 800 ps | worst spread 25.0 ps, worst path 165.3 ps at SS; 12.2 and 81.0 ps at FF | run 15, `make gray-report`, `69d437d` |
-| Utilization (cells, taps and macros over the core) | 56% | 55.85% at the floorplan, 57.93% in the final database (bound 58%); release 1.0: 58.93% | run 15, `make check-floorplan-final`, `69d437d` |
-| SLVT share | at most 35% of cells | 16.7% (22,663 of 136,068) | run 15, `make check-floorplan-final`, `69d437d` |
-| Floorplan and scan targets | pin sides, keep-outs, macro orientation, chains, layers | 112 of 112 | run 15, `make check-floorplan-final`, `69d437d` |
-| Scan shift through every chain | every bit out as shifted in | 8 chains of 2,211 flops, 0 mismatches | run 15, `make scan-check`, `69d437d` |
-| Control outputs after reset (four-state) | none unknown | pass on the synthesized and final netlists | run 15, `make reset-check`, `make reset-check-final`, `69d437d` |
-| Routing | M1 to M7 only, no violation | router: 0 violations, 727,013 um; sign-off's routing check: 5 of 5 items | run 15, `69d437d` |
-| DRC, LVS | clean | every rule of the deck and every LVS item passes. The deck ran on 179 of the die's 891 windows, and its 73,944 markers in 17 rules that stock blocks also break are not judged; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted; the SRAMs are black boxes | run 15 sign-off, `69d437d` |
-| IR drop, each rail | at most 3% | pass, 2.17% at the worse rail (`VDD`, 15.2 mV) | run 15 sign-off, `69d437d` |
-| Power in the workload run | reported | 79.4 mW, clock 13.2 mW (release 1.0: 89.5 mW, clock 22.8 mW) | run 15 sign-off, `69d437d` |
-| Outline | 1.25:1 | 325.35 x 260.28 um die (1.2500) | run 15, `make check-floorplan-final`, `69d437d` |
-| Cells after synthesis | about 51,000 | 118,328 at `STREAMS` = 4 (sign-off's size check passes) | run 15 sign-off, `69d437d` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable; the crossing check's reset entry now names only the reset synchronizers whose domains the reset clears | run 17 sign-off, `d0df693` |
+| Setup at SS, 941.176 ps, 5% OCV, 3% uncertainty | slack at least 0 | met, +6.54 ps at `gen_stream[0].u_regenerator.real_cross[0][21]_reg` (TT +170.3, FF +236.1) | run 17 sign-off, `d0df693` |
+| Hold in `func` at SS, TT, FF | slack at least 0 | met: +10.87, +9.60, +5.50 ps | run 17 sign-off, `d0df693` |
+| Hold in `shift` | slack at least 0 | met: +12.22, +8.70, +5.21 ps at SS, TT, FF; removal of `ring_rst_n` at its synchronizer +1.07 ps at SS | run 17 sign-off, `d0df693` |
+| Slew | at most 320 ps | met, 279 ps at worst (electrical, 13 of 13 items) | run 17 sign-off, `d0df693` |
+| Port buffers | one at every digital port | met | run 17 sign-off, `d0df693` |
+| Clock-domain crossings | every crossing listed and proved by structure | all 11 entries pass (the two far-reset synchronizers are entries of their own) | run 17 sign-off, `d0df693` |
+| Equivalence, RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 items. Both compare with `scan_en` = 0 only and leave the `scan_out` ports out (the scan check covers shift); `rtl` is not a full proof, since 10 of its 54,362 compare points (the rotator's `phase_index` bits of stream 1) rest on 20,000 random cycles | run 17 sign-off, `d0df693` |
+| Bench runs on RTL | all pass | 20 of 20 items, on the testbench copy with the test patches | run 17 sign-off, `d0df693` |
+| Bench runs on the synthesized and final netlists (gatesim) | all pass from random starts | 24 of 24 | run 17 sign-off, `d0df693` |
+| Coverage over all runs | 90% of lines and branches | 99.7% of lines, 99.6% of branches (6 of 6 items); exclusions reasoned in `signoff/coverage.toml` | run 17 sign-off, `d0df693` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 16 of 20 (survivors 3, 10, 94, 97, 103, 106; `doc/verification.rst`) | run 17 sign-off, `d0df693` |
+| Cancel cycles per sample (`sample_cycles`) | at most 34 | 32 | run 17 sign-off, `d0df693`, bench `workload` |
+| Update cycles (`update_cycles`) | at most 151,500 | 90,937 | run 17 sign-off, `d0df693`, bench `workload` |
+| `core_clk` insertion at each corner, derated | at most 350 ps | 333.0 ps at SS, 229.6 ps at FF (release 1.1: 330.4 and 219.3 ps) | run 17, `make clock-report`, `d0df693` |
+| Lane clock insertion | at most 350 ps | 197.5 ps at SS at worst | run 17, `make clock-report`, `d0df693` |
+| Skew per domain | at most 80 ps | `core_clk` 64.6 ps at SS, 49.4 at FF; lanes 16.2 to 18.1 ps at SS. Sign-off's `clock_skew_ns` is 76.0 ps | run 17, `make clock-report`, `d0df693` |
+| Gray pointer buses at the first synchronizer | spread at most 250 ps, each bit at most 800 ps | worst spread 21.6 ps, worst path 149.1 ps at SS; 9.9 and 73.9 ps at FF | run 17, `make gray-report`, `d0df693` |
+| Utilization (cells, taps and macros over the core) | 56% | 55.88% at the floorplan, 57.92% in the final database (bound 58%); release 1.1: 57.93% | run 17, `make check-floorplan-final`, `d0df693` |
+| SLVT share | at most 35% of cells | 17.3% (23,599 of 136,418) | run 17, `make check-floorplan-final`, `d0df693` |
+| Floorplan and scan targets | pin sides, keep-outs, macro orientation, chains, layers | 112 of 112 | run 17, `make check-floorplan-final`, `d0df693` |
+| Scan shift through every chain | every bit out as shifted in | 8 chains of 2,214 and 2,215 flops, 0 mismatches | run 17, `make scan-check`, `d0df693` |
+| Control outputs after reset (four-state) | none unknown | pass on the synthesized and final netlists | run 17, `make reset-check`, `make reset-check-final`, `d0df693` |
+| Routing | M1 to M7 only, no violation | router: 0 violations, 729,331 um; sign-off's routing check: 5 of 5 items | run 17 sign-off, `d0df693` |
+| DRC, LVS | clean | every rule of the deck and every LVS item passes. The deck ran on 179 of the die's 891 windows, and its 72,117 markers in 18 rules that stock blocks also break are not judged; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted; the SRAMs are black boxes | run 17 sign-off, `d0df693` |
+| IR drop, each rail | at most 3% | pass, 2.13% at the worse rail (`VSS`, 14.9 mV) | run 17 sign-off, `d0df693` |
+| Power in the workload run | reported | 79.0 mW, clock 13.0 mW (release 1.1: 79.4 mW, clock 13.2 mW) | run 17 sign-off, `d0df693` |
+| Outline | 1.25:1 | 325.35 x 260.28 um die (1.2500) | run 17 sign-off, `d0df693` |
+| Cells after synthesis | about 51,000 | 118,735 at `STREAMS` = 4 (sign-off's size check passes) | run 17 sign-off, `d0df693` |
 
 The macros have a typical-only Liberty view, which sign-off derates by 10%, so every timing figure on a path into or out of an SRAM is an estimate.
 
