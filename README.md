@@ -4,7 +4,7 @@ Buttress-CRSIC is the time-domain reference-signal interference canceller of an 
 
 ![Routed layout](runs/layout.png)
 
-This is **release 1.2**, laid out in run 17. It carries the tracker change, so that a ring write of `timing`, `integrator` or `frequency` taken during a stream's finishing steps stands (`doc/interface.rst`, Ring writes during an update), and mends four RTL faults: the subframe number after a change of reference lane inside the skew or a K28.3 lost or added on one lane, a word emitted as alignment falls that left uncancelled, a stale estimate at a stream enable, and the far-reset qualifiers of the register ring (`doc/design_review.rst`, rows R2-3 and C1; `doc/verification.rst`, Checks of the RTL mends). All five changes are in the RTL and were laid out together from synthesis, with release 1.1's flow, settings and outline. The block is **signed off**: the `signoff` command gives `SIGNOFF PASS crsic: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), and every own check that `make signoff` runs passes. The first hand-off read-back failed on `ring_rst_n`, a reset port that the read-back could not compare in functional mode; the read-back was corrected at `27d92d6` and then passed (`runs/r17-rtl-mends.rst`). The scripts and sign-off configuration of the ECO that made the tracker change on release 1.1's routed database are kept in `eco/`, outside the build and CI, and run at commit `2fba883`.
+This is **release 1.2**, laid out in run 17. It carries the tracker change, so that a ring write of `timing`, `integrator` or `frequency` taken during a stream's finishing steps stands (`doc/interface.rst`, Ring writes during an update), and mends four RTL faults: the subframe number after a change of reference lane inside the skew or a K28.3 lost or added on one lane, a word emitted as alignment falls that left uncancelled, a stale estimate at a stream enable, and the far-reset qualifiers of the register ring (`doc/design_review.rst`, rows R2-3 and C1; `doc/verification.rst`, Checks of the RTL mends). All five changes are in the RTL and were laid out together from synthesis, with release 1.1's flow, settings and outline. The block is **not yet signed off**, because `make signoff` has not run from a clean checkout: on run 17's final database the `signoff` command gives `SIGNOFF PASS crsic: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), and every own check that `make signoff` runs passes, as the steps listed below ran. The first hand-off read-back failed on `ring_rst_n`, a reset port that the read-back could not compare in functional mode; the read-back was corrected at `27d92d6` and then passed (`runs/r17-rtl-mends.rst`). The scripts and sign-off configuration of the ECO that made the tracker change on release 1.1's routed database are kept in `eco/`, outside the build and CI, and run at commit `2fba883`.
 
 Every figure below is from run 17 (`runs/r17-rtl-mends.rst`), on 12 threads (the default) in a checkout and build folder of its own. `make finish` built every stage from an empty folder with the stage inputs of `1491aa9`, which are those of this release except the ECO's last session. That session, the final database and the GDS ran again at `d0df693` with its new hold pass, after a first sign-off had read -1.6 ps of hold at FF. `make signoff` was stopped during its first sign-off, so its steps then ran as separate commands at `d0df693`: `signoff run signoff/crsic.toml --record`, and beside it the hand-off views, the area breakdown, the unit benches and the own checks. The hand-off read-back ran again at `27d92d6`, whose only change is that read-back. The stages took 2 h 36 min to the GDS at a peak of 48.4 GB in the ECO's route, which needed one attempt; sign-off took 49 min beside the own checks.
 
@@ -14,7 +14,7 @@ Every figure below is from run 17 (`runs/r17-rtl-mends.rst`), on 12 threads (the
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable; the crossing check's reset entry now names only the reset synchronizers whose domains the reset clears | run 17 sign-off, `d0df693` |
+| Sign-off | SIGNOFF PASS | not yet signed off, since `make signoff` has not run from a clean checkout; on run 17's final database SIGNOFF PASS, 27 checks passed, 7 not applicable; the crossing check's reset entry now names only the reset synchronizers whose domains the reset clears | run 17 sign-off, `d0df693` |
 | Setup at SS, 941.176 ps, 5% OCV, 3% uncertainty | slack at least 0 | met, +6.54 ps at `gen_stream[0].u_regenerator.real_cross[0][21]_reg` (TT +170.3, FF +236.1) | run 17 sign-off, `d0df693` |
 | Hold in `func` at SS, TT, FF | slack at least 0 | met: +10.87, +9.60, +5.50 ps | run 17 sign-off, `d0df693` |
 | Hold in `shift` | slack at least 0 | met: +12.22, +8.70, +5.21 ps at SS, TT, FF; removal of `ring_rst_n` at its synchronizer +1.07 ps at SS | run 17 sign-off, `d0df693` |
