@@ -5,7 +5,7 @@ Buttress-CRSIC integration
 
 Release 1.2 is not yet signed off, because ``make signoff`` has not run from a clean checkout: on run 17's final database the ``signoff`` command gives SIGNOFF PASS and every own check of the project passes, as the steps below ran. The views come from run 17, ``make finish`` on 12 threads with the ECO's last session at ``d0df693``, whose steps of ``make signoff`` then ran as separate commands at ``d0df693`` (the hand-off read-back at ``27d92d6``). Every figure below comes from the final database of run 17, and the tables of pins, port budgets and power are printed from its build by ``scripts/integration_tables.py``. Figures that rest on the typical-only SRAM views are estimates and are marked so, and they are listed at the end.
 
-The hand-off views were written from the final database of run 17, whose ECO gave 23 cells another flavor and added 62 shift-mode hold buffers, 4 slew buffers, 29 hold buffers, one clock delay cell and one repeater to the routed block. Every view was written, and each was read back without a message. The read-back fails only in its comparison of model arcs.
+The hand-off views were written from the final database of run 17, whose ECO gave 23 cells another flavor and added 62 shift-mode hold buffers, 4 slew buffers, 29 hold buffers, one clock delay cell and one repeater to the routed block. Every view was written and read back without a message, and every compared model arc lies inside its margin (read-back at ``27d92d6``).
 
 Changes since release 1.1
 -------------------------
